@@ -1,0 +1,350 @@
+elmali-tlb specification
+========================
+
+elmali-tlb is the L1 TLB of one GPU shader core. Each cycle it translates a wave of 32 lane addresses
+(48-bit virtual addresses, one 7-bit address-space ID for the wave) into 40-bit physical addresses. It
+sits between the address-generation unit on the west and the tag pipeline of the L1 data cache on the
+east, and asks the shared L2 TLB for the pages it misses. It is built in ASAP7 for 1.125 GHz (889 ps)
+at SS, 0.63 V, 100 C.
+
+The ports and registers are listed in the interface description (doc/interface.rst). This page gives
+the behaviour behind them and the implementation plan.
+
+Structure
+---------
+
+======== ========= ====================================== ================== ===========
+Level    Module    Instances                              Estimated cells    Hardened
+======== ========= ====================================== ================== ===========
+tlb_bank tlb_bank  u_bank0, u_bank1, u_bank2, u_bank3     20,000             yes
+tlb_resp tlb_resp  u_resp                                 21,000             yes
+tlb_top  tlb_top   front end, configuration, stations     21,000 of its own  top
+======== ========= ====================================== ================== ===========
+
+The four banks share one netlist. Each bank is a full copy of the TLB and serves one lookup port, so
+four different 4 KB pages are looked up every cycle. The front end (top, west) groups the lanes of a
+wave by page and issues up to four pages a cycle. The response partition (east) selects each lane's
+result, forms the physical address, checks permissions, and owns the replacement state, the miss queue
+and the fill path.
+
+The number of ways is the package constant ``WAYS`` (8). There are 32 sets per way, so each copy holds
+256 entries.
+
+Pipeline and latency
+--------------------
+
+Latency is the number of clock edges from the edge that accepts a wave at the west port (``req_valid``
+and ``req_ready`` both 1) to the edge at which the consumer samples its result at the east port. With
+the wave accepted at edge 1 and its result sampled at edge 11, the latency is 10 cycles for every lane
+and every port of a wave of at most four pages.
+
+==== ============================================================ ==========================
+Edge Stage                                                        Where
+==== ============================================================ ==========================
+1    F1: wave register (addresses, mask, ASID, write, tag)        top, west edge
+2    M1: page slot 0                                              top
+3    M2: page slot 1                                              top
+4    M3: page slot 2                                              top
+5    M4: page slot 3, issue register, side-band formed            top, east side of front end
+6    B1: bank input register; side-band station 1                 bank; channel 1
+7    B2: SRAM read, valid and ASID match captured; station 2      bank; channel 2
+8    B3: tag compare, way select, bank output register; station 3 bank; channel 3
+9    R1: four results and the side-band captured                  response, west side
+10   R2: lane select, offset merge, permission check, output      response, east edge
+==== ============================================================ ==========================
+
+Front end
+---------
+
+F1 takes, in this order of priority, the remaining lanes of a wave returned from M4, a fill slot, or a
+new wave from the west port. ``req_ready`` is a flop that is 1 exactly in the cycles before an edge at
+which F1 takes a new wave, so the front end never stops a wave that it has accepted. Every hold is
+applied at the west port, and the empty cycles it makes travel down the pipeline as bubbles.
+
+Each of M1 to M4 is one page slot. A slot takes the lowest active lane that no earlier slot of the pass
+has served, uses its 4 KB page (VA[47:12]) as the page of lookup port k (slot k serves port k), and
+marks every remaining lane on that page as served by port k. A slot with no lane left stays idle and
+its port is not valid. One slot a stage keeps each stage near 20 gate levels.
+
+M4 is also the issue register. It drives the four lookup ports (page and ASID) and forms the lane
+side-band: for each lane, VA[20:0], its port and whether it is served in this pass, and for the pass,
+the wave's write flag, tag and ASID and whether it is the last pass.
+
+Extra passes. A wave with more than four pages leaves lanes at M4. Those lanes, with their full
+addresses, the ASID, the write flag and the tag, return to F1 at the next edge. ``req_ready`` is low in
+that cycle, so no new wave is taken at that edge. Pass p of a wave therefore enters F1 5(p-1) cycles
+after the wave was accepted, and its result is presented 10 + 5(p-1) cycles after acceptance. The
+13-cycle bound and the equal latency hold for every wave of at most four pages and for the first pass
+of every wave. Results can leave out of wave order, so each result carries the wave's tag, and
+``rsp_last`` marks the last pass. A wave whose mask is 0 is one pass with no lane served.
+
+Fill slots. On ``slot_req`` from the response, the front end takes ``req_ready`` low for one cycle at
+the first opportunity that no return needs, and F1 takes a bubble that carries the slot marker. The
+marker travels with the bubble and reaches B1 of all four banks in the same cycle.
+
+Lookup bank
+-----------
+
+Page sizes. Size code 0 is 4 KB (page number VA[47:12]), 1 is 64 KB (VA[47:16]) and 2 is 2 MB
+(VA[47:21]). In units of 4 KB pages, the offset masks are 0x0, 0xF and 0x1FF.
+
+Way sizes. Each way looks for one page size, chosen by the table below from VA[22:21] (page-number bits
+10:9) and the way number. VA[22:21] lie above the 2 MB offset, so every address in a page sees the same
+map. Way w at index i has the size ``PATTERN[(w + 2i) mod 8]``, where PATTERN is 4 KB, 4 KB, 4 KB,
+4 KB, 64 KB, 64 KB, 2 MB, 2 MB for positions 0 to 7.
+
+===== ====== ====== ====== ====== ====== ====== ====== ======
+Index Way 0  Way 1  Way 2  Way 3  Way 4  Way 5  Way 6  Way 7
+===== ====== ====== ====== ====== ====== ====== ====== ======
+0     4K     4K     4K     4K     64K    64K    2M     2M
+1     4K     4K     64K    64K    2M     2M     4K     4K
+2     64K    64K    2M     2M     4K     4K     4K     4K
+3     2M     2M     4K     4K     4K     4K     64K    64K
+===== ====== ====== ====== ====== ====== ====== ====== ======
+
+A size that ``SIZE_EN`` disables is replaced by the largest enabled size below it. 4 KB pages are
+always enabled, so every way has a size.
+
+Set index. The page number at the way's size (the 4 KB page number shifted right by 0, 4 or 9) is
+folded to five bits by a scatter that differs for each way, then XORed with five key bits. For way w,
+bit j of the 36-bit page number (zero-extended) goes to set bit ``(((j + 1) * (w + 2)) mod 37) mod 5``,
+and set bit b is the XOR of all page-number bits sent to it and of key bit 5w + b. Because the scatter
+differs between ways, pages that collide in one way are spread over different sets in the others.
+
+Tag and data words. Each way has one tag SRAM and one data SRAM (``fakeram_32x46``, 32 words of 46
+bits). Unused bits are written 0.
+
+========= ======= ==============================================================================
+Word      Bits    Field
+========= ======= ==============================================================================
+tag       35:0    Page number at the installed size, as a 4 KB page number with the low bits 0
+tag       37:36   Installed size
+tag       38      Parity: XOR of bits 37:0, inverted once after an ERR_INJECT write
+data      27:0    Physical page number in 4 KB units, low bits below the installed size 0
+data      31:28   Permissions (read, write, execute, user)
+data      34:32   Attributes
+========= ======= ==============================================================================
+
+Valid bits and ASIDs are flops (256 of each per bank), so an invalidate clears every matching entry in
+one cycle.
+
+Lookup. At B1 each way's size and set are computed from the registered page, and the SRAMs of every way
+are read at B2. At the same B2 edge, each way's valid bit and ASID match are captured, after the
+invalidate of that edge has been applied. At B3 a way hits if its entry is valid, its ASID matches,
+the stored size equals the way's size, the stored page number equals the looked-up page masked to that
+size, and the parity is good. A way whose entry is valid with a matching ASID but whose parity is bad
+reports a parity error, and the lookup then reports a miss. If several ways hit, the lowest way wins.
+The bank returns the way and set of the winner (or of the lowest way with a parity error), so that the
+response can update its age or clear the entry.
+
+Fill write. The response broadcasts a fill (way, set, tag word, data word, ASID and an install bit)
+to the fill register of every bank. When the fill slot's marker is in B1, the victim way's two SRAMs
+are written at the next edge (the slot's B2 edge), where a lookup would have read them, and the entry's
+valid bit and ASID are written at that edge too. The valid bit is written with the install bit, so a
+cancelled fill or a parity clear leaves the entry invalid. The single-port SRAMs therefore never read
+and write in one cycle. The marker leaves the bank with the B3 result (``res_slot``).
+
+Response
+--------
+
+R1 captures the four bank results and the side-band. R2 selects each lane's result by its port,
+forms the physical address and checks permission.
+
+Physical address. For a lane that hits, PA[39:12] is the stored physical page number with the bits
+below the installed size taken from the lane's virtual address, and PA[11:0] is VA[11:0]. So a 64 KB
+page takes VA[15:0] and a 2 MB page VA[20:0] from the lane.
+
+Permissions. A hit faults if the read bit is 0, or if the wave writes and the write bit is 0. A fault
+is reported as a hit with ``rsp_fault`` set. The execute and user bits are stored and not checked.
+
+Replacement age. Every entry (way, set) has a 2-bit age in the response, 0 after reset. A hit on any
+port sets the entry's age to 0. When a fill chooses its victim, the victim's age becomes 0 and every
+other candidate's age grows by one, up to 3. An entry that is hit in the same cycle keeps age 0.
+
+Miss queue. The queue holds 8 entries, each a 4 KB page number, an ASID, a state and a sent bit.
+
+============ ============================================================================
+State        Meaning
+============ ============================================================================
+free         Holds nothing.
+live         Waits for its request to be sent, or for its fill.
+covered      A fill of a larger page answered it; its own fill is still outstanding.
+retiring     Its own fill is being installed; it is freed when that fill's marker passes R1.
+dead         An invalidate matched it after its request was sent; its own fill is outstanding.
+============ ============================================================================
+
+At R2, every valid port that misses (or reports a parity error) offers its page and the wave's ASID,
+in port order. An offer merges, and nothing is queued, if an entry in any state other than free holds
+the same page and ASID, or if the fill in flight is of that ASID and its page, at its installed size,
+covers the offered page. A fill is in flight from the edge that takes it until it is dropped or its
+marker passes R1, and a cancelled fill no longer counts.
+Otherwise it takes the lowest free entry as live. With no free entry it is dropped. The lane reports
+a miss in every case. The lowest live entry that has not been sent drives ``miss_valid``.
+
+Fills. The fill path takes one fill at a time. ``fill_ready`` is 1 only while the path is idle. A fill
+is matched with the entry of the same page and ASID.
+
+- A live entry: the fill is installed. Its entry becomes retiring. Every other live entry of the same
+  ASID inside the installed page becomes covered if it was sent, and free if not. This is decided at
+  a+1 (see below) over the entries that exist then.
+- A covered or dead entry: the fill is dropped, and the entry becomes free.
+- No entry: the fill is dropped.
+
+A dropped fill frees the path two cycles after it was taken. An installed fill keeps the path busy
+until its marker passes R1; retiring entries are then freed.
+
+Installation. The installed size is the largest enabled size not above the fill's size. The installed
+page number is the fill's page number with the bits below the installed size cleared, and the installed
+physical page number keeps the fill's physical page above the fill's size and takes the fill's virtual
+page bits between the installed size and the fill's size, with the bits below the installed size
+cleared. The candidate ways are those whose size at the fill's index equals the installed size; the
+victim is the candidate with the largest age, the lowest way on a tie, at the set that its hash gives.
+A fill with no permission bits is installed, so that a later lookup reports a fault instead of missing
+again.
+
+Timing of a fill. The fill is registered at the edge that takes it (a). At a+1 its entry, installed
+size and candidate sets are registered; at a+2 the victim is chosen and the broadcast and
+``slot_req`` are driven from flops. The banks load their fill registers at a+3, the front end makes
+the slot bubble at F1 at a+4 at the earliest, the entry is written at a+10 and the marker reaches R1
+at a+12.
+
+Invalidates. An invalidate (all entries, or the entries of one ASID) reaches every bank and the
+response at the same edge. It clears the matching valid bits in every copy. A matching live entry that
+has not been sent becomes free; a matching live, covered or dead entry that has been sent becomes dead.
+A matching fill that waits in the response or the banks is cancelled: its slot still passes and the
+victim entry is written invalid, and misses are no longer merged into it. An entry whose request
+transfers at the edge of the invalidate counts as sent.
+
+Parity errors. A lookup with a parity error reports a miss and queues the page like any miss. The
+response also clears the entry in all four copies through the fill path, with the install bit 0. One
+clear waits at a time, and it takes the idle path ahead of a fill (``fill_ready`` stays 0 meanwhile);
+its broadcast, slot and marker follow the timing of a fill. A parity error found while a clear waits or
+is in flight asks for no clear, since the next lookup finds it again. If several ports report one in a
+cycle, the lowest port's entry is cleared. ERR_INJECT arms an inversion of the tag parity of the next
+installed fill (a clear does not use it up), which is the way to test this path from the ports. A main
+reset disarms it.
+
+Configuration
+-------------
+
+The hash key, the size enables and the invalidate commands live in the main clock domain, so there is
+one copy. The APB side on ``pclk`` holds only the handshake. An access is captured in ``pclk`` flops
+and held, a request level crosses to ``clk`` through a two-flop synchronizer, the main domain performs
+the access and raises an acknowledge level that crosses back the same way, and ``apb_pready`` rises.
+The request then falls and the main domain drops its acknowledge. The address, write data and read data
+are held stable while they are sampled in the other domain. A write of SIZE_EN, HASH_KEY0 or HASH_KEY1
+also invalidates every entry in the same cycle, since old entries would sit in the wrong sets.
+
+The main domain's reset state reaches the APB side through a two-flop synchronizer. An access that
+starts while the APB side sees the main domain in reset, or that is waiting when it enters reset,
+completes with ``apb_pslverr`` and has no effect.
+
+Resets
+------
+
+``rst_n`` and ``preset_n`` are each asserted asynchronously and released through a two-flop synchronizer
+in their own domain, followed by two more flops without asynchronous clear, so that both edges of the
+internal reset are launched by the domain's clock. Every other flop has a synchronous reset, because
+ASAP7 scan flops have no asynchronous reset. The partitions take the internal main reset as an ordinary
+timed input.
+
+A reset of one domain alone returns that domain's state to its reset values and leaves the other
+domain alone. A main reset drops every wave, miss and fill in flight, and no result is presented for
+them. It also returns the key (0) and the enables (all sizes) to their reset values. ``req_ready``,
+``rsp_valid``, ``fill_ready`` and ``miss_valid`` are forced low by the raw ``rst_n`` from the moment it
+is asserted, and ``apb_pready`` by the raw ``preset_n``, so no port completes a transfer while the logic
+behind it is in reset. The L2 TLB side of a main reset is stated in the interface description.
+
+Clocks and modes
+----------------
+
+====== ======== ==============================================================
+Clock  Period   Use
+====== ======== ==============================================================
+clk    0.889 ns everything but the APB handshake
+pclk   10 ns    APB handshake, asynchronous to clk
+====== ======== ==============================================================
+
+Setup is met at SS and hold at FF, with 27 ps setup and 8 ps hold uncertainty and 5% OCV. The SRAM has
+a typical view only, so its paths carry a 10% derate and every figure that rests on it is an estimate.
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1.
+Clock gates are ``ICG`` cells behind ``tlb_clock_gate``, with their test enable on ``scan_en``.
+
+Scan
+----
+
+Every flop is a scan flop. Each level has its own chains, declared as ports, of at most about 1,500
+flops each, and no chain mixes clock domains. The flow and the partitions' timing views leave
+``scan_en`` free, because a clock gate whose test enable is held at 1 passes no clock edge in the timer.
+The first and last flop of each partition chain sit on an ungated clock branch.
+
+Floorplan
+---------
+
+The die is about 366 x 142 um, 2.6:1, long west to east. From west to east: the front end (about
+58 um), a channel, bank 0, a channel, bank 1, a channel, bank 2, a channel, bank 3, a channel and the
+response (about 52 um). Channels are 8 um wide. A north band of about 6 um carries the clock spine,
+resets, scan and APB.
+
+- Bank, about 54 x 136 um (1:2.5): the tag column (``WAYS`` macros, 89.6 um tall) along the west edge
+  and the data column along the east edge, pins facing the centre, where the hash, the valid and ASID
+  arrays, the compare and the select sit. The bank's own pins lie in the bands above and below the
+  columns.
+- Response, about 52 x 136 um: input registers along its west edge, the lane select in the middle, the
+  output register along its east edge, the miss queue and ages in the north and south bands.
+- Front end, about 58 x 136 um: F1 along the west edge beside the ``req_*`` pins, the slot stages from
+  west to east, M4 on the east side.
+
+Sizes. A bank holds 16 macros of 6.08 x 11.2 um (1,090 um2) and about 20,000 cells of 0.11 um2 on
+average (2,200 um2), so 50% starting utilization needs about 6,600 um2, which the 7,344 um2 bank gives
+with room for the tree and repair. The two columns take 12.2 um of the bank's 54 um width.
+
+Bus plan
+--------
+
+Banks route on M1-M5, so M6 and M7 above them belong to the top. No bus feeds through a bank, and the
+top places cells only in channels.
+
+=============================== ======================== ======= ====================== ============ ======
+Bus                             From, to                 Width   Route                  Stations     Cycles
+=============================== ======================== ======= ====================== ============ ======
+request, port 0                 M4, bank 0               45      channel 0              none         1
+requests, ports 1-3             M4, banks 1-3            3 x 45  over banks 0-2 on M6   none         1
+results, ports 0-2              banks 0-2, R1            3 x 49  over banks 1-3 on M6   none         1
+result, port 3                  bank 3, R1               49      channel 4              none         1
+lane side-band                  M4, R1                   784     over banks on M6       channels 1-3 4
+fill broadcast                  response, banks 0-3      91      over banks 1-3 on M6   none         1
+fill slot request               response, front end      1       over banks on M6       none         1
+configuration                   top, banks and response  53      over banks on M6       none         1
+=============================== ======================== ======= ====================== ============ ======
+
+The side-band carries 32 lanes of VA[20:0], port and valid (768 bits) and 16 bits for the pass. Its
+stations give it the delay it needs to meet the results at R1, and keep each unregistered span to one
+bank. Repeaters for the one-cycle buses go in channels where slew requires.
+
+Timing budgets
+--------------
+
+A one-cycle top bus gets about 300 ps of wire and repeaters, which leaves at least 400 ps inside the
+partitions at each end. The partition port budgets follow from that: a partition input arrives 400 ps
+after the clock, and a partition output must leave 400 ps before the next edge. They are refined from
+the top's placed paths before the partitions are hardened.
+
+Power plan and IR drop
+----------------------
+
+There is one supply and no gating. The drop limit of 3% per rail is shared between the levels, because
+the drops add.
+
+======== ============================= =============
+Level    Supply                        IR-drop share
+======== ============================= =============
+tlb_bank rails, M5 straps, pins on M5  0.75%
+tlb_resp rails, M5 and M6 straps       0.75%
+tlb_top  M8 and M9 mesh                2.25%
+======== ============================= =============
+
+Each SRAM counts 0.5 mW. The top is fed at bump points on M9, and each partition's own IR run is fed at
+the points where the top's grid lands on its pins, so the drop along its top straps is counted. Over
+the banks the M8 rows are at most 10 um apart: a tag column draws about 5.7 mA over 90 um, which loses
+about 1.5 mV along M5 between rows 10 um apart, against 0.9% between rows 20 um apart.
