@@ -233,7 +233,10 @@ and held, a request level crosses to ``clk`` through a two-flop synchronizer, th
 the access and raises an acknowledge level that crosses back the same way, and ``apb_pready`` rises.
 The request then falls and the main domain drops its acknowledge. The address, write data and read data
 are held stable while they are sampled in the other domain. A write of SIZE_EN, HASH_KEY0 or HASH_KEY1
-also invalidates every entry in the same cycle, since old entries would sit in the wrong sets.
+also invalidates every entry in the same cycle, since old entries would sit in the wrong sets. Each bank
+registers the key and the enables at its input, so a change reaches a bank's hash one edge after it
+reaches the response. The invalidate that comes with it clears every entry first, so the lookups in
+that edge can only miss.
 
 The main domain's reset state reaches the APB side through a two-flop synchronizer. An access that
 starts while the APB side sees the main domain in reset, or that is waiting when it enters reset,
