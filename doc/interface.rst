@@ -117,7 +117,7 @@ Registers
 
 Registers are 32 bits wide. Reads of unmapped addresses return 0 and writes to them are ignored,
 without an error. The keys and enables are held in the main clock domain, so an access waits for the
-main domain to acknowledge it (typically 7 to 9 ``pclk`` cycles of wait states).
+main domain to acknowledge it (about three ``pclk`` cycles of wait states).
 
 ========= ============= ===== =========== ==========================================================
 Address   Name          Type  Reset       Fields

@@ -239,8 +239,13 @@ reaches the response. The invalidate that comes with it clears every entry first
 that edge can only miss.
 
 The main domain's reset state reaches the APB side through a two-flop synchronizer. An access that
-starts while the APB side sees the main domain in reset, or that is waiting when it enters reset,
-completes with ``apb_pslverr`` and has no effect.
+starts while the APB side sees the main domain in reset completes at once with ``apb_pslverr`` and has
+no effect. A request that meets the main reset on the main side is refused: the main side raises a
+second level, refuse, in place of the acknowledge, and holds it until the request falls. The access
+then completes with ``apb_pslverr`` and has no effect, and a refused request is never performed later.
+A new access starts only once both levels have fallen, so a stale answer can never complete it. The
+APB side does not wait on the synchronized reset state alone, because the main domain may already
+have left reset and then perform a request that the APB side had reported as failed.
 
 Resets
 ------
