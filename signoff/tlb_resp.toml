@@ -1,0 +1,34 @@
+include = "signoff/tlb_resp.limits.toml"
+design = "designs/tlb_resp.json"
+
+[files]
+synth = "build/tlb_resp/1_synth.v"
+def = "build/tlb_resp/6_final.def"
+gds = "build/tlb_resp/6_final.gds"
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tlb_resp.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tlb_resp.sdc"]
+
+# Port budgets: a one-cycle top bus takes about 300 ps of wire, which leaves 400 ps at each end.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
