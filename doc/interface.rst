@@ -46,7 +46,8 @@ Port                         Dir   Meaning
 
 A lane that is valid and misses has ``rsp_hit`` 0 and ``rsp_fault`` 0, and its page is offered to the
 miss queue. Bits of lanes that are not valid in the pass are 0, and so are ``rsp_paddr`` and ``rsp_attr``
-of a lane that misses.
+of a lane that misses. While ``rsp_valid`` is 0 every other ``rsp_`` output is 0, except in the few
+cycles between the fall of ``rst_n`` and the internal reset, where only ``rsp_valid`` is forced.
 
 Miss requests and fills (east edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
