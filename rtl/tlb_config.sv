@@ -39,6 +39,7 @@ module tlb_config (
   logic        request;
   logic        ready;
   logic        error;
+  logic [31:0] prdata;
   logic [2:0]  hold_register;
   logic        hold_write;
   logic [31:0] hold_wdata;
@@ -124,12 +125,22 @@ module tlb_config (
     end
   end
 
+  // Read data capture
+  // The main-domain register holds still from its capture until the next request, so it is taken into
+  // a pclk flop at the edge that sees the acknowledge. The port then has its whole APB budget.
+  always_ff @(posedge pclk) begin
+    if (start && !main_running)
+      prdata <= 32'd0;
+    else if (request && refused)
+      prdata <= 32'd0;
+    else if (request && acknowledged)
+      prdata <= read_data;
+  end
+
   // APB outputs
-  // The read data come straight from the main-domain register, which holds still from its capture until
-  // the next request.
   assign apb_pready = ready && preset_n_async;
   assign apb_pslverr = apb_pready && error;
-  assign apb_prdata = error ? 32'd0 : read_data;
+  assign apb_prdata = prdata;
 
   // MAIN HANDSHAKE
   // A request met by the main reset is refused and never performed. The refusal is held until the
