@@ -191,7 +191,14 @@ is matched with the entry of the same page and ASID.
 - No entry: the fill is dropped.
 
 A dropped fill frees the path two cycles after it was taken. An installed fill keeps the path busy
-until its marker passes R1; retiring entries are then freed.
+until its marker passes R1 (at the edge that loads it into R1); retiring entries are then freed.
+
+Two rules settle events that share the a+1 edge with the decision. The fill's own entry follows the
+fill rule even when an invalidate of that edge matches it: it becomes retiring (the fill is then
+cancelled and its slot writes the victim invalid) or free, because its only answer has just been
+taken and a dead entry would never be freed. And an entry whose request transfers at a+1 counts as
+sent, so it becomes covered and waits for its own answer instead of being freed while the request
+is outstanding.
 
 Installation. The installed size is the largest enabled size not above the fill's size. The installed
 page number is the fill's page number with the bits below the installed size cleared, and the installed
