@@ -268,7 +268,9 @@ domain alone. A main reset drops every wave, miss and fill in flight, and no res
 them. It also returns the key (0) and the enables (all sizes) to their reset values. ``req_ready``,
 ``rsp_valid``, ``fill_ready`` and ``miss_valid`` are forced low by the raw ``rst_n`` from the moment it
 is asserted, and ``apb_pready`` by the raw ``preset_n``, so no port completes a transfer while the logic
-behind it is in reset. The L2 TLB side of a main reset is stated in the interface description.
+behind it is in reset. The main-domain outputs are gated by ``rst_n`` at the port. ``apb_pready`` comes
+from a flop that ``preset_n`` clears asynchronously instead, because a gate at the port would have to
+meet the 4 ns APB output budget from an asynchronous input. The L2 TLB side of a main reset is stated in the interface description.
 
 Clocks and modes
 ----------------
@@ -288,7 +290,8 @@ Clock gates are ``ICG`` cells behind ``tlb_clock_gate``, with their test enable 
 Scan
 ----
 
-Every flop is a scan flop. Each level has its own chains, declared as ports, of at most about 1,500
+Every flop is a scan flop but the first two of each reset synchronizer and the APB ready flop, which
+clear asynchronously and have no scan twin in ASAP7. Each level has its own chains, declared as ports, of at most about 1,500
 flops each, and no chain mixes clock domains. The flow and the partitions' timing views leave
 ``scan_en`` free, because a clock gate whose test enable is held at 1 passes no clock edge in the timer.
 The first and last flop of each partition chain sit on an ungated clock branch.

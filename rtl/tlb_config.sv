@@ -48,6 +48,7 @@ module tlb_config (
   logic        main_running;
   logic        idle;
   logic        start;
+  logic        complete;
 
   // Main side state
   logic        request_seen;
@@ -104,25 +105,34 @@ module tlb_config (
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
       request <= 1'b0;
-      ready <= 1'b0;
       error <= 1'b0;
     end else begin
-      ready <= 1'b0;
       error <= 1'b0;
       if (start && !main_running) begin
-        ready <= 1'b1;
         error <= 1'b1;
       end else if (start) begin
         request <= 1'b1;
       end else if (request && refused) begin
         request <= 1'b0;
-        ready <= 1'b1;
         error <= 1'b1;
       end else if (request && acknowledged) begin
         request <= 1'b0;
-        ready <= 1'b1;
       end
     end
+  end
+
+  assign complete = (start && !main_running) || (request && (refused || acknowledged));
+
+  // The ready flop clears asynchronously on the raw APB reset, so apb_pready falls the moment the
+  // reset is asserted. A gate on the raw reset at the port would leave no time for the 4 ns output
+  // budget.
+  always_ff @(posedge pclk or negedge preset_n_async) begin
+    if (!preset_n_async)
+      ready <= 1'b0;
+    else if (!prst_n)
+      ready <= 1'b0;
+    else
+      ready <= complete;
   end
 
   // Read data capture
@@ -138,7 +148,7 @@ module tlb_config (
   end
 
   // APB outputs
-  assign apb_pready = ready && preset_n_async;
+  assign apb_pready = ready;
   assign apb_pslverr = apb_pready && error;
   assign apb_prdata = prdata;
 

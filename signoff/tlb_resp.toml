@@ -21,7 +21,6 @@ sdc = ["constraints/tlb_resp.sdc"]
 # Port budgets: a one-cycle top bus takes about 300 ps of wire, which leaves 400 ps at each end.
 [[timing.port]]
 name = "*"
-modes = ["func"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_L"

@@ -18,6 +18,40 @@ sdc = ["constraints/tlb_top.sdc"]
 name = "shift"
 sdc = ["constraints/tlb_top.sdc"]
 
+# Scan ports are timed in both modes, with the partitions' budget.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Clocks and resets: drivers and loads only.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# In shift mode every port keeps the tightest functional budget.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[macro]]
+name = "tlb_bank"
+lef = "build/tlb_bank/tlb_bank.lef"
+lib = { slow = "build/tlb_bank/tlb_bank_SS.lib", typical = "build/tlb_bank/tlb_bank_TT.lib", fast = "build/tlb_bank/tlb_bank_FF.lib" }
+
+[[macro]]
+name = "tlb_resp"
+lef = "build/tlb_resp/tlb_resp.lef"
+lib = { slow = "build/tlb_resp/tlb_resp_SS.lib", typical = "build/tlb_resp/tlb_resp_TT.lib", fast = "build/tlb_resp/tlb_resp_FF.lib" }
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
