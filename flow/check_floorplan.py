@@ -30,7 +30,8 @@ PIN_SIDES = {
 # Starting utilization of cells and macros over the core, with the room that taps and scan add
 UTILIZATION = {"tlb_bank": (45.0, 60.0), "tlb_resp": (45.0, 60.0), "tlb_top": (None, None)}
 
-MACRO_HALO_UM = 1.0
+# Keep-out around SRAMs in a bank and around partitions at the top
+MACRO_HALO_UM = {"tlb_bank": 1.0, "tlb_resp": 0.0, "tlb_top": 0.54}
 SUPPLY_NETS = {"VDD", "VSS"}
 NON_SCAN_FLOPS = re.compile(r"^DFF(HQN|HQ|LQN|LQ)x")
 SCAN_FLOPS = re.compile(r"^SDF[HL]x")
@@ -197,11 +198,11 @@ def check(level, def_path, lef_paths, settings_path, limits_path):
             continue
         box = box_of(component, sizes, units)
         for macro_box in macro_boxes.values():
-            if gap(box, macro_box) < MACRO_HALO_UM - 1e-6:
+            if gap(box, macro_box) < MACRO_HALO_UM[level] - 1e-6:
                 intruders += 1
                 break
     if intruders:
-        faults.append("%d cells lie within the %.1f um halo of a macro" % (intruders, MACRO_HALO_UM))
+        faults.append("%d cells lie within the %.2f um halo of a macro" % (intruders, MACRO_HALO_UM[level]))
 
     # MACRO ORIENTATION
     centre = (die[0] + die[2]) / 2.0

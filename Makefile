@@ -1,0 +1,140 @@
+include tools/flow.mk
+include flow/tlb_bank.mk flow/tlb_resp.mk flow/tlb_top.mk
+
+LEVELS = tlb_bank tlb_resp tlb_top
+BUILD = build
+EQUIV_NETLIST = 1_synth.v
+
+.PHONY: all ci-flow ci-flow-checks $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) \
+	image-$(level) abstract-$(level) early-$(level) equiv-$(level))
+
+all: $(foreach level,$(LEVELS),place-$(level))
+
+# STAGES
+# A stage runs again only where the content of its inputs, its command or the tools' versions
+# changed: the sum of all three is kept beside the stage's output.
+# $(call stage,LEVEL,NAME,INPUTS,COMMAND)
+define stage
+	@mkdir -p $(BUILD)/$(1)
+	@sum=$$( { cat $(3); printf '%s\n' '$(4)' '$(TOOL_VERSIONS)'; } | sha256sum | cut -c1-64 ); \
+	if [ "$$(cat $(BUILD)/$(1)/$(2).sha256 2>/dev/null)" = "$$sum" ]; then \
+		echo "$(1) $(2): up to date"; \
+	else \
+		rm -f $(BUILD)/$(1)/$(2).sha256; \
+		echo "$(1) $(2): running, log in $(BUILD)/$(1)/$(2).log"; \
+		start=$$(date +%s); \
+		( $(4) ) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/$(2).log; exit 1; }; \
+		echo "$(1) $(2): done in $$(( $$(date +%s) - start )) s"; \
+		echo $$sum > $(BUILD)/$(1)/$(2).sha256; \
+	fi
+endef
+
+# LEVEL SETTINGS
+# Each level's settings reach the scripts as environment variables.
+SETTINGS = RTL_FILES BLACKBOXES DIE_AREA MACRO_SPAN MACRO_HALO PIN_BANDS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	PLACE_DENSITY SIGNAL_WIRE_LAYER EXTRA_LEFS EXTRA_LIBS FRONT_END_WIDTH CHANNEL_WIDTH EAST_STRIP
+level_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	$(foreach name,$(SETTINGS),$(name)="$($(1).$(name))")
+
+FLOORPLAN_SCRIPTS = flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.py
+PLACE_SCRIPTS = flow/common.tcl flow/checks.tcl flow/place.tcl flow/report.tcl
+
+define level_rules
+synth-$(1):
+	$$(call stage,$(1),synth,$$($(1).RTL_FILES) constraints/$(1).sdc tools/synth.tcl /opt/signoff/sdc.tcl,\
+		env $$(call level_env,$(1)) OUT_DIR=$(BUILD)/$(1) SDC_FILE=constraints/$(1).sdc $$(SYNTH_RUN))
+
+floorplan-$(1): synth-$(1) $$($(1).PARTITIONS:%=abstract-%)
+	$$(call stage,$(1),floorplan,$(BUILD)/$(1)/1_synth.v $$(FLOORPLAN_SCRIPTS) flow/$(1).mk flow/pdn_$(1).tcl \
+		$$(wildcard flow/macros_$(1).tcl) $$($(1).EXTRA_LEFS),\
+		env $$(call level_env,$(1)) python3 flow/pins.py $(1) $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/pins.tcl && \
+		env $$(call level_env,$(1)) $$(PNR_RUN) flow/floorplan.tcl)
+
+place-$(1): floorplan-$(1)
+	$$(call stage,$(1),place,$(BUILD)/$(1)/2_floorplan.odb $$(PLACE_SCRIPTS) constraints/$(1).sdc $$($(1).EXTRA_LIBS),\
+		env $$(call level_env,$(1)) $$(PNR_RUN) flow/place.tcl)
+
+image-$(1): place-$(1)
+	$$(call stage,$(1),image,$(BUILD)/$(1)/3_place.def flow/image.tcl,\
+		env $$(call level_env,$(1)) IMAGE_DEF=$(BUILD)/$(1)/3_place.def IMAGE_FILE=doc/images/$(1)_placed.png \
+		$$(VIEWER_RUN) flow/image.tcl)
+
+# The early sign-off check reads the level's EARLY_INPUT: the placed DEF, or the netlist.
+early-$(1): $$(if $$(filter %.v,$$($(1).EARLY_INPUT)),synth-$(1),place-$(1))
+	@test -f signoff/$(1).toml || { echo "early-$(1): signoff/$(1).toml is missing"; exit 1; }
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/$$($(1).EARLY_INPUT) --out $(BUILD)/early/$(1)
+
+# The top places each partition as a macro: an abstract LEF from its placed database and one
+# Liberty view per corner, each written in a session of its own.
+abstract-$(1): place-$(1)
+	$$(call stage,$(1),abstract,$(BUILD)/$(1)/3_place.odb flow/abstract.tcl constraints/$(1).sdc,\
+		for corner in SS TT FF; do env $$(call level_env,$(1)) CORNER=$$$$corner SDC_VIEW=1 $$(PNR_RUN) flow/abstract.tcl || exit 1; done)
+
+# The synthesized netlist by default; EQUIV_NETLIST=3_place.v proves the placed one, scan flops
+# and all.
+equiv-$(1): $$(if $$(filter 1_synth.v,$$(EQUIV_NETLIST)),synth-$(1),place-$(1))
+	$$(call stage,$(1),equiv,$(BUILD)/$(1)/$$(EQUIV_NETLIST) $$($(1).RTL_FILES) tools/equiv.sh,\
+		env $$(call level_env,$(1)) NETLIST=$(BUILD)/$(1)/$$(EQUIV_NETLIST) tools/equiv.sh)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# CI
+# Synthesis, floorplan and placement of the bank with the stage's checks. ci-flow-checks shows each
+# check failing on a bad input.
+ci-flow: place-tlb_bank
+
+SELFTESTS = sdc_name unconstrained macro_overlap supply
+
+ci-flow-checks: place-tlb_bank
+	@passed=0; failed=0; \
+	for test in $(SELFTESTS); do \
+		if env $(call level_env,tlb_bank) SELFTEST=$$test $(PNR_RUN) flow/selftest.tcl \
+			> $(BUILD)/tlb_bank/selftest_$$test.log 2>&1; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); \
+		fi; \
+		grep "^selftest" $(BUILD)/tlb_bank/selftest_$$test.log || tail -5 $(BUILD)/tlb_bank/selftest_$$test.log; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# TARGET CHECKS
+FLOORPLAN_LEFS = --lef "$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef" \
+	--lef "$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef" --lef "$(PLATFORM_DIR)/lef/fakeram_32x46.lef"
+
+define check_rules
+check-floorplan-$(1): place-$(1)
+	python3 flow/check_floorplan.py $(1) $(BUILD)/$(1)/3_place.def $$(FLOORPLAN_LEFS) $$(foreach lef,$$($(1).EXTRA_LEFS),--lef $$(lef))
+
+ci-signoff-$(1):
+	signoff run signoff/$(1).toml --only $$(CI_CHECKS) --out $(BUILD)/ci/$(1)
+endef
+
+# CONTINUOUS INTEGRATION
+# Every step runs, and the last line counts them.
+CI_CHECKS = lock,design,bench
+
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+ci-equiv: place-tlb_bank
+	$(MAKE) --no-print-directory equiv-tlb_bank EQUIV_NETLIST=3_place.v
+
+CI_STEPS = $(LEVELS:%=ci-signoff-%) ci-flow ci-equiv $(LEVELS:%=early-%) $(LEVELS:%=check-floorplan-%)
+
+.PHONY: ci ci-equiv $(LEVELS:%=ci-signoff-%) $(LEVELS:%=check-floorplan-%)
+
+ci:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); missed="$$missed $$step"; \
+		fi; \
+	done; \
+	test -z "$$missed" || echo "failed steps:$$missed"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,78 @@
+# MODE
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift}} {
+    error "tlb_resp.sdc: unknown mode $mode"
+}
+
+# CLOCK
+set clk_period [expr {$mode eq "shift" ? 10000 : 889}]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SCAN ENABLE
+# Functional mode: the shift enable is held low.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+# Shift mode: the shift enable is held high.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# Outside the sign-off modes scan_en is left free, so that shift paths get hold repair. It only
+# switches at the shift clock's pace, which shift mode checks at 10 ns, so its setup here gets
+# eleven clk periods (under 10 ns) and its hold stays at the launching edge.
+if {$mode eq "flow"} {
+    set_multicycle_path 11 -setup -from [get_ports scan_en]
+    set_multicycle_path 10 -hold -from [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+# Timing views are written without drivers, because the top's own buffers drive these pins.
+if {![info exists ::env(SDC_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# bank results, side-band, configuration, reset and scan
+set inner_inputs [get_ports {rst_n scan_en scan_in* res*_* sb_* cfg_*}]
+set_input_delay {*}$outside -max 400 $inner_inputs
+set_input_delay {*}$outside -min 0 $inner_inputs
+
+# fill broadcast, slot request and scan
+set inner_outputs [get_ports {bfill_* slot_req scan_out*}]
+set_output_delay {*}$outside -max 400 $inner_outputs
+set_output_delay {*}$outside -min 0 $inner_outputs
+
+# results, which leave at the top's east edge
+set_output_delay {*}$outside -max 400 [get_ports rsp_*]
+set_output_delay {*}$outside -min 0 [get_ports rsp_*]
+
+# L2 TLB side, which carries the top's own budget of 445 ps both ways
+set l2_inputs [get_ports {miss_ready fill_valid fill_vpn* fill_asid* fill_size* fill_ppn* fill_perm* fill_attr*}]
+set_input_delay {*}$outside -max 445 $l2_inputs
+set_input_delay {*}$outside -min 0 $l2_inputs
+set l2_outputs [get_ports {miss_valid miss_vpn* miss_asid* fill_ready}]
+set_output_delay {*}$outside -max 445 $l2_outputs
+set_output_delay {*}$outside -min 0 $l2_outputs
+
+# RESET FORCING
+# The raw reset only forces rsp_valid, miss_valid and fill_ready low and has no clock, so it is
+# bounded by one period and has no hold check.
+set asynchronous_inputs [get_ports rst_n_async]
+set_max_delay 889 -ignore_clock_latency -from $asynchronous_inputs
+set_false_path -hold -from $asynchronous_inputs

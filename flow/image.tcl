@@ -1,0 +1,28 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram_32x46.lef
+foreach lef [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) : ""}] {
+    read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+# Supply straps, rails and rows hide the cells at this size.
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Layers/*" visible false
+
+# Offscreen, save_image needs an explicit area.
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
+# The longer side of the picture is 800 pixels.
+set longer [expr {max([$die dx], [$die dy])}]
+set width [expr {int(800.0 * [$die dx] / $longer)}]
+
+# Cells narrower than a few pixels are not drawn, so a wide die shows its placement density.
+if {$width / [ord::dbu_to_microns [$die dx]] < 4} {
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
+save_image -area $area -width $width [file normalize $::env(IMAGE_FILE)]

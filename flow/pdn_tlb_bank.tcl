@@ -1,0 +1,19 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, straps on M5, and the M5 straps are the block's supply pins.
+define_pdn_grid -name core -pins M5
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 1.44
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# SRAMS
+# The SRAMs' M4 supply bars meet the M5 straps that cross them.
+define_pdn_grid -name sram -macro -cells fakeram_32x46 -orient {R0 MY MX R180} -halo {1 1 1 1}
+add_pdn_connect -grid sram -layers {M4 M5}

@@ -1,0 +1,26 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# Rails and M5 straps feed the top's own cells; the M8 and M9 mesh spans the die. M8 straps of each
+# net stand 10 um apart, so that a bank's M5 straps are fed at least every 10 um.
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 1.44
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# PARTITIONS
+# The mesh lands on the banks' M5 straps and the response's M6 straps.
+define_pdn_grid -name banks -macro -cells tlb_bank -halo {0 0 0 0}
+add_pdn_connect -grid banks -layers {M5 M8}
+define_pdn_grid -name response -macro -cells tlb_resp -halo {0 0 0 0}
+add_pdn_connect -grid response -layers {M6 M8}

@@ -1,0 +1,48 @@
+read_db $::env(BUILD_DIR)/2_floorplan.odb
+source flow/common.tcl
+source flow/checks.tcl
+file mkdir $build/reports
+
+# CONSTRAINTS
+read_sdc_strict constraints/$design.sdc
+source $platform/setRC.tcl
+if {[info exists ::env(SIGNAL_WIRE_LAYER)] && $::env(SIGNAL_WIRE_LAYER) ne ""} {
+    set_wire_rc -signal -layer $::env(SIGNAL_WIRE_LAYER)
+}
+
+# CHECKS
+check_macros
+check_supply
+check_constrained $build/reports/place_unconstrained.rpt
+
+# GLOBAL PLACEMENT
+# Repair keeps closing the ends within reach where a few are out of it (at the top, the APB read
+# data until its RTL changes), in place of stopping at the worst.
+set_opt_config -close_reachable 1
+
+# The scan inputs share one tie-low net until the chains are stitched; buffering it would add a
+# cell for every flop that stitching then removes.
+set_dont_touch [get_nets scan_tie_low]
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Repair added cells, whose supply pins must be joined too.
+check_supply
+
+# REPORTS
+estimate_parasitics -placement
+source flow/report.tcl
+
+write_db $build/3_place.odb
+write_def $build/3_place.def
+write_verilog $build/3_place.v

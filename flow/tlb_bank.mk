@@ -1,0 +1,17 @@
+# SYNTHESIS
+tlb_bank.RTL_FILES = rtl/tlb_pkg.sv rtl/tlb_clock_gate.sv rtl/tlb_sram.sv rtl/tlb_bank.sv
+
+# FLOORPLAN
+# 48.168 x 125.01 um (1:2.6): 892 sites by 463 rows, the columns centred
+tlb_bank.DIE_AREA = 0 0 48.168 125.01
+tlb_bank.MACRO_SPAN = 17.705 107.305
+tlb_bank.MACRO_HALO = 1.0
+tlb_bank.PIN_BANDS = $(tlb_bank.MACRO_SPAN)
+tlb_bank.MIN_ROUTING_LAYER = M2
+tlb_bank.MAX_ROUTING_LAYER = M5
+
+# PLACEMENT
+tlb_bank.PLACE_DENSITY = 0.60
+
+# EARLY SIGN-OFF
+tlb_bank.EARLY_INPUT = 3_place.def
