@@ -299,23 +299,29 @@ The first and last flop of each partition chain sit on an ungated clock branch.
 Floorplan
 ---------
 
-The die is about 366 x 142 um, 2.6:1, long west to east. From west to east: the front end (about
-58 um), a channel, bank 0, a channel, bank 1, a channel, bank 2, a channel, bank 3, a channel and the
-response (about 52 um). Channels are 8 um wide. A north band of about 6 um carries the clock spine,
-resets, scan and APB.
+The die is 353.9 x 131.0 um (2.7:1), long west to east. From west to east: the front end (73.8 um), a
+channel, bank 0, a channel, bank 1, a channel, bank 2, a channel, bank 3, a channel, the response
+(44.7 um) and a 2.2 um strip for the east pins. Channels are 8.1 um wide. A north band of 5.9 um
+carries the clock spine, resets, scan and APB. The top places cells only in the front end, the north
+band and the channels, and keeps two rows (0.54 um) clear around each partition.
 
-- Bank, about 54 x 136 um (1:2.5): the tag column (``WAYS`` macros, 89.6 um tall) along the west edge
+- Bank, 48.2 x 125.0 um (1:2.6): the tag column (``WAYS`` macros, 89.6 um tall) along the west edge
   and the data column along the east edge, pins facing the centre, where the hash, the valid and ASID
-  arrays, the compare and the select sit. The bank's own pins lie in the bands above and below the
-  columns.
-- Response, about 52 x 136 um: input registers along its west edge, the lane select in the middle, the
+  arrays, the compare and the select sit. The columns are centred, so bands of 17.7 um stay free above
+  and below them, and the bank's own pins lie at its west and east edges in those bands. SRAMs keep a
+  1 um halo.
+- Response, 44.7 x 125.0 um: input registers along its west edge, the lane select in the middle, the
   output register along its east edge, the miss queue and ages in the north and south bands.
-- Front end, about 58 x 136 um: F1 along the west edge beside the ``req_*`` pins, the slot stages from
-  west to east, M4 on the east side.
+- Front end, 73.8 um wide: F1 along the west edge beside the ``req_*`` pins, the slot stages from west
+  to east, M4 on the east side.
 
-Sizes. A bank holds 16 macros of 6.08 x 11.2 um (1,090 um2) and about 20,000 cells of 0.11 um2 on
-average (2,200 um2), so 50% starting utilization needs about 6,600 um2, which the 7,344 um2 bank gives
-with room for the tree and repair. The two columns take 12.2 um of the bank's 54 um width.
+Sizes. The outline was corrected from the first synthesis, which gave fewer cells than the estimate.
+A bank holds 16 macros of 6.08 x 11.2 um (1,090 um2) and about 1,900 um2 of cells with scan flops and
+taps, so 50% starting utilization needs 6,000 um2. We keep that area and shape it at 1:2.6, which
+lies between the 1:2.5 asked for a bank and the 2.5:1 asked for the whole die: the taller the banks,
+the longer the die, because the front end and the response take the die's height. The response holds
+about 2,790 um2 of cells, so 5,590 um2 at 50%. The front end keeps the 9,660 um2 that its 25,000
+cells need at about 50%.
 
 Bus plan
 --------
