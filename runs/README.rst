@@ -1,0 +1,103 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Timing is at SS with 5% OCV and 27 ps
+setup uncertainty; after placement it uses estimated parasitics and ideal clocks. Hold, overflow and
+DRC are "n/a" until a run reaches clock tree, global route and detailed route. Area is the placed
+cell area without macros; utilization counts cells, taps and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells, area (um2), utilization
+     - Record
+   * - p1
+     - before db4846a
+     - tlb_bank
+     - placement
+     - +128
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 12,929, 2,017, 51.6%
+     - `p1-first-placement.rst`_
+   * - p1
+     - before db4846a
+     - tlb_resp
+     - placement
+     - +79
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 19,457, 3,003, 53.8%
+     - `p1-first-placement.rst`_
+   * - p1
+     - before 92883bb
+     - tlb_top
+     - placement
+     - -3,209
+     - -108,552
+     - n/a
+     - n/a
+     - n/a
+     - 41,643, 7,522, 79.7%
+     - `p1-first-placement.rst`_
+   * - p2
+     - before b87aed9
+     - tlb_top
+     - placement
+     - -3,146
+     - -6,287
+     - n/a
+     - n/a
+     - n/a
+     - 40,168, n/r, 44.6% of the free area
+     - `p2-apb-outputs.rst`_
+   * - p3
+     - db4846a
+     - tlb_bank
+     - placement
+     - +96
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 12,914, 2,017, 51.6%
+     - `p3-outline.rst`_
+   * - p3
+     - db4846a
+     - tlb_resp
+     - placement
+     - +78
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 19,398, 2,996, 53.6%
+     - `p3-outline.rst`_
+   * - p3
+     - db4846a
+     - tlb_top
+     - placement
+     - +65
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 42,245, 7,787, 80.8%
+     - `p3-outline.rst`_
+
+.. _p1-first-placement.rst: p1-first-placement.rst
+.. _p2-apb-outputs.rst: p2-apb-outputs.rst
+.. _p3-outline.rst: p3-outline.rst
