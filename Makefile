@@ -1,4 +1,5 @@
 include tools/flow.mk
+include tools/sim.mk
 include flow/tlb_bank.mk flow/tlb_resp.mk flow/tlb_top.mk
 
 LEVELS = tlb_bank tlb_resp tlb_top

@@ -43,7 +43,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=vectors",
+      "+test=workload",
+      "+test=passes",
+      "+test=reset_main",
+      "+test=reset_apb",
+      "+test=fills",
+      "+test=races +seed=3",
+      "+test=sizes",
+      "+test=queue +seed=2",
+      "+test=parity",
+      "+test=apb",
+      "+test=entries"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0"

@@ -55,14 +55,27 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=vectors",
+      "+test=workload",
+      "+test=passes",
+      "+test=reset_main",
+      "+test=reset_apb",
+      "+test=fills",
+      "+test=races +seed=3",
+      "+test=sizes",
+      "+test=queue +seed=2",
+      "+test=parity",
+      "+test=apb",
+      "+test=entries"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/tlb_model.py",
   "macros": [
-    "fakeram_32x46"
+    "fakeram_32x46",
+    "tlb_bank",
+    "tlb_resp"
   ],
   "platform": "asap7",
   "flow": {

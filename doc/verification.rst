@@ -1,0 +1,139 @@
+Verification
+============
+
+The testbench ``tlb_tb`` (``tb/tlb_tb.sv`` with the package ``tb/tlb_tb_pkg.sv``) drives ``tlb_top`` at
+its ports only and checks every output in every cycle against a cycle-level model of the whole TLB
+that it carries in its package. The model is written from the specification and the interface
+description, and its functions are checked against the Python reference model ``model/tlb_model.py``
+through the vector files in ``tests/cases``. Runs are selected with ``+test=NAME`` and ``+seed=N``.
+The runs are listed in ``BENCH_RUNS`` of ``tools/sim.mk``, whose ``bench`` and ``bench-sim`` targets
+build and run all of them in Verilator and in the simulator.
+
+Every run holds ``rst_n`` and ``preset_n`` low for twelve ``pclk`` cycles (over a hundred ``clk``
+cycles) with both clocks running before it judges any output. ``clk`` has a period of 0.889 ns (or the
+``+period_ns`` value), ``pclk`` 10 ns, started 3.217 ns in so that its edges wander against ``clk``.
+A watchdog ends every run after a fixed number of ``clk`` edges.
+
+Runs
+----
+
+============ ======================================================= ===================================================
+Run          Drives                                                  Checks beyond the per-cycle model
+============ ======================================================= ===================================================
+vectors      the five vector files, then 600 cycles of mixed traffic the bench's own functions against every vector line
+workload     a keyed hash, a 30-page working set over three ASIDs    ``FIGURE waves_per_cycle``, ``latency_min`` and
+             in 4 KB, 64 KB and 2 MB pages, 600 cycles of resident   ``latency_max`` (expected 1.0, 10, 10)
+             waves of at most four pages, then 1,750 cycles of mixed
+             traffic with ASID and full invalidates
+passes       every lane on every port it can reach (122 pairs),      every pass 10 + 5(p-1) cycles after acceptance,
+             waves of 5, 6, 8, 9, 17 and 32 pages back to back,      each lane served exactly once, a wave of 8 passes
+             empty waves, misses and fills against returns
+reset_main   a main reset 3 ps before an edge that loads a result,   outputs low from the falling edge, configuration at
+             a reset with a wave waiting at the port, APB accesses   reset values, ``apb_pslverr`` and read data 0 during
+             during a main reset and one waiting as it starts        the reset, no effect of a refused write
+reset_apb    APB resets at six points of a read in the middle of     ``apb_pready`` low during the reset, registers kept,
+             traffic, one between accesses                           an access in the first cycle after it completes
+fills        four pages of one 2 MB page with all requests sent and  request counts (4 and 1), hits and addresses of all
+             with one sent, a hot page, back-to-back and unsolicited four pages against the page table, one request for
+             fills, fills without read or write permission           the hot page, dropped fills not installed, faults
+races        an ASID invalidate swept over 16 positions against one  the page is refilled with the new translation, at
+             fill (and one of another ASID over 16 more), with       least eight fills cancelled, no request while the
+             lookups of the page on a rotating port every cycle, a   dead entry waits
+             late fill after a remap, invalidates in traffic
+sizes        every SIZE_EN value, a page held twice after its size   SIZE_EN bit 0 reads 1, the lowest way wins, four
+             changed without an invalidate, four ports on one entry  ports hit one entry
+queue        twelve misses with ``miss_ready`` held low, then a      eight queued, eight requests once each, the rest
+             slow and often closed L2 TLB                            requested after a retry
+parity       ERR_INJECT before fills, repeated lookups of a bad      the bad entry misses, is cleared, requested once
+             entry, an arm that outlives a clear                     more and hits afterwards
+apb          every register, unmapped addresses, address bits 1:0,   reset values, written values, ignored bits and
+             every invalidate form and the writes that invalidate    writes, which ASIDs still hit afterwards
+entries      120 pages of three ASIDs and 310 pages of index 0 in    every copy of nearly every entry through its own
+             all sizes over two ASIDs, each looked up on every port; port, stale entries after a reset, victim choice by
+             pages that compete for one 2 MB and one 64 KB entry     age before and after a main reset, parity errors
+             pair, an ASID invalidate, a main reset, parity errors   found by each bank in ways of every size
+             placed on each port
+============ ======================================================= ===================================================
+
+The ``races`` run uses seed 3 and ``queue`` seed 2; the others use seed 1. The twelve runs take about
+7 s in Verilator after a build of about 2.5 minutes, most of it the design.
+
+Checks in every run
+-------------------
+
+- The outputs ``req_ready``, ``rsp_*``, ``miss_valid``, ``miss_vpn``, ``miss_asid`` and ``fill_ready``
+  equal the model's in every cycle. ``rsp_*`` fields, ``rsp_tag`` and ``rsp_last`` included, are 0 when
+  ``rsp_valid`` is 0, and lane fields are 0 for lanes that are not served or that miss. ``miss_vpn``
+  and ``miss_asid`` are compared while ``miss_valid`` is 1.
+- While ``rst_n`` is 0, ``req_ready``, ``rsp_valid``, ``fill_ready`` and ``miss_valid`` are 0, also
+  1 ps after ``rst_n`` falls, and no transfer completes on any pair. ``apb_pready`` is 0 while
+  ``preset_n`` is 0 and outside the access phase.
+- A scoreboard that does not use the model checks that each result belongs to a wave in flight, that
+  pass p of a wave is sampled 10 + 5(p-1) edges after acceptance, that no lane is served twice or
+  outside the mask, and that the last pass completes the mask.
+- The L2 TLB model fails the run on a second request for a page and ASID whose first is still
+  outstanding or offered.
+- APB reads return the model's register values with ``apb_pslverr`` 0, unless the run expects the
+  main domain to be in reset.
+
+The L2 TLB model answers each request once, with the same page and ASID, after a delay drawn in a
+range that each run sets, and in random order among the answers that are due. Its page table gives
+every 2 MB region of an ASID a size (4 KB, 64 KB or 2 MB, chosen by a hash unless the run sets it), and
+every page a physical page, permissions and attributes from a hash of the page at its size and the
+region's generation; a remap raises the generation. The answer is taken when the request arrives, so
+a remapped page still receives its old answer. Bits of ``fill_ppn`` below the page size are random,
+and 2 MB answers use size code 3 half of the time. A main reset drops every request and answer.
+
+How the expected results are formed
+-----------------------------------
+
+The model steps once per ``clk`` edge with the inputs the bench drove for that edge and produces the
+outputs of the next cycle. Its timing follows the specification, counted from the F1 edge of a pass
+(the accepting edge for a first pass): the lookup at edge 6 (B2), the result, the age update and the
+miss-queue offers at edge 9 (R2), and the return of left-over lanes to F1 at edge 5. A fill taken at
+edge a is matched with the queue at a+1, chooses its victim and raises ``slot_req`` at a+2, gets the
+first F1 edge from a+4 on that no return needs, writes its entry at that slot edge plus 6 and frees
+the path, with its retiring entries, at the slot edge plus 8, where R1 captures its marker (a+12 for a
+slot at a+4). A dropped fill frees the path at a+2. A parity clear is queued at the R2 edge of the lookup and takes the idle path at the next
+edge, then follows the same timing. The main reset is modelled through the four-flop synchronizer:
+the internal reset acts from the second edge after ``rst_n`` falls until the fourth edge after it
+rises, so ``req_ready`` first rises at the fifth.
+
+Several points of the timing are readings of the specification that other readings could meet as well:
+
+- The age update and the offers act at the R2 edge. The fill path is free again at the edge at which
+  R1 captures the marker, so "passes R1" is read as "enters R1"; the next fill can be taken at a+13.
+- An entry whose request transfers at the fill's a+1 edge counts as sent and becomes covered.
+- At an edge that has both an invalidate and the fill's match, the fill's entry becomes retiring and
+  the fill is cancelled. A miss offered at the edge of an invalidate is queued and survives it.
+- An ERR_INJECT arm is used up by the first fill that is not cancelled when its victim is chosen.
+- ``fill_ready`` is not compared in the cycles in which the internal main reset is still asserted
+  after ``rst_n`` has risen.
+
+The edge at which a register write reaches the main domain is not fixed by the specification, so
+register writes are not predicted at one edge. From the third ``clk`` edge after the setup edge of the
+write until ``apb_pready``, the bench keeps one copy of the model for every edge at which the write
+may have landed. Each cycle it drops the copies whose outputs disagree with the design and merges
+copies with equal state, and when the access completes it keeps only the copies that applied the
+write (or none of them, after ``apb_pslverr``). A run fails when no copy is left. This keeps the
+invalidate races exact: the outputs decide where the invalidate landed. In the ``races`` run the
+lookups of the page in every cycle make an installed entry visible, and the run counts the fills that
+ended installed, cancelled or dropped (on the present RTL: 2 installed before the invalidate, 10
+cancelled, one for each edge from a+1 to a+10, and 4 dropped).
+
+Not checked
+-----------
+
+- ``miss_vpn`` and ``miss_asid`` while ``miss_valid`` is 0, ``apb_prdata`` outside a completed read,
+  ``apb_pslverr`` outside a completed access, and ``scan_out``.
+- The number of APB wait states beyond a limit of 40 ``pclk`` cycles (the run prints the range seen).
+- The internal ports of the partitions, the clock gates and the side-band stations; they are seen only
+  through the top's outputs.
+- Scan shift; ``scan_en`` is held at 0.
+- Faults that reach a single entry of one copy are caught only when that entry holds a page before the
+  event that the fault spoils and the page is then looked up through that copy's port. The ``entries``
+  run fills nearly every entry for this, but not all. Of the default draw of one-bit mutants of the
+  present RTL, 26 of 30 and 20 of 20 in control logic are caught. The survivors are a parity error in
+  way 4 of bank 2 only, the chip enable of one data macro held at 1, the first flop of the APB side's
+  synchronizer of the main reset state held at 1, and one valid bit of bank 2 that a main reset does
+  not clear.
