@@ -124,7 +124,7 @@ ci-equiv: place-tlb_bank
 
 CI_STEPS = $(LEVELS:%=ci-signoff-%) ci-flow ci-equiv $(LEVELS:%=early-%) $(LEVELS:%=check-floorplan-%)
 
-.PHONY: ci ci-equiv $(LEVELS:%=ci-signoff-%) $(LEVELS:%=check-floorplan-%)
+.PHONY: budgets ci ci-equiv $(LEVELS:%=ci-signoff-%) $(LEVELS:%=check-floorplan-%)
 
 ci:
 	@passed=0; failed=0; missed=""; \
@@ -139,3 +139,11 @@ ci:
 	test -z "$$missed" || echo "failed steps:$$missed"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# PARTITION BUDGETS
+# What the placed top leaves each partition at its pins; the specification's Timing budgets come
+# from this report.
+budgets: place-tlb_top
+	env $(call level_env,tlb_top) $(PNR_RUN) flow/budgets.tcl > $(BUILD)/tlb_top/reports/budgets.rpt 2>&1 \
+		|| { tail -20 $(BUILD)/tlb_top/reports/budgets.rpt; exit 1; }
+	sed -n '/^bus /,$$p' $(BUILD)/tlb_top/reports/budgets.rpt

@@ -51,10 +51,23 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# lookup, fill, configuration, reset and scan inputs
-set_input_delay {*}$outside -max 400 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+# reset and scan inputs
+set inner_inputs [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -max 400 $inner_inputs
+set_input_delay {*}$outside -min 0 $inner_inputs
 
-# results and scan outputs
-set_output_delay {*}$outside -max 400 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+# lookup and configuration, which cross the banks to the far copies
+set_input_delay {*}$outside -max 550 [get_ports {lkp_* cfg_*}]
+set_input_delay {*}$outside -min 0 [get_ports {lkp_* cfg_*}]
+
+# fill broadcast, which crosses the banks from the response
+set_input_delay {*}$outside -max 500 [get_ports bfill_*]
+set_input_delay {*}$outside -min 0 [get_ports bfill_*]
+
+# results, which cross the banks to the response
+set_output_delay {*}$outside -max 612 [get_ports res_*]
+set_output_delay {*}$outside -min 0 [get_ports res_*]
+
+# scan outputs
+set_output_delay {*}$outside -max 400 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

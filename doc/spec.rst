@@ -349,10 +349,43 @@ bank. Repeaters for the one-cycle buses go in channels where slew requires.
 Timing budgets
 --------------
 
-A one-cycle top bus gets about 300 ps of wire and repeaters, which leaves at least 400 ps inside the
-partitions at each end. The partition port budgets follow from that: a partition input arrives 400 ps
-after the clock, and a partition output must leave 400 ps before the next edge. They are refined from
-the top's placed paths before the partitions are hardened.
+A one-cycle top bus gets about 300 ps of wire and repeaters. The partition port budgets were derived
+from the placed top (``make budgets``, runs p3 and p5), with the partitions as their placed timing
+views and ideal clocks, before the partitions are hardened. For an input, the budget covers the latest
+arrival at the partition's pin after the launching edge. For an output, it covers what lies outside
+the pin: the wires and repeaters, the other partition's own path to its register or the top's port
+budget, the setup and the uncertainty. Where two partitions meet we split the cycle as measured: the
+bank's results leave it at 169 ps and cross up to 221 ps of wire, so the bank gets 250 ps to its pin,
+the wire 250 ps and the response the rest.
+
+The top's placement is timed against the partitions' real views, which leave it slack on paths into
+registers right behind the pins, so its arrivals move between runs (the lookup bus reached 514 ps in
+one run). The budgets therefore take the largest arrival seen with some margin, and flat timing is the
+final check that they hold.
+
+=================================== ============ ================= ==========
+Pins                                Direction    Measured (ps)     Budget (ps)
+=================================== ============ ================= ==========
+bank ``lkp_*``                      in           307 to 514        550
+bank ``cfg_*``                      in           322 to 408        550
+bank ``rst_n``                      in           224 to 323        400
+bank ``bfill_*``                    in           379 to 380        500
+bank ``res_*``                      out          162 to 169 inside 612
+response ``res0_*`` to ``res3_*``   in           382 to 390        500
+response ``sb_*``                   in           198 to 246        400
+response ``cfg_*``, ``rst_n``       in           336 to 360        400
+response ``fill_*``, ``miss_ready`` in           455 to 465        500
+response ``bfill_*``                out          74 to 108 inside  662
+response ``slot_req``               out          371 to 468 out    500
+response ``rsp_*``                  out          442 to 443 out    480
+response ``miss_*``                 out          488 to 523 out    560
+response ``fill_ready``             out          445 out           480
+=================================== ============ ================= ==========
+
+"Inside" is the arrival at the pin from inside the partition, and "out" is the time the top spends
+behind the pin. Scan ports take 400 ps both ways. The ``miss_*`` outputs leave the response only
+302 ps, because the top spends up to 78 ps between the response's pins and its own east ports;
+aligning those ports with the response's pins would give that time back.
 
 Power plan and IR drop
 ----------------------

@@ -36,8 +36,8 @@ SUPPLY_NETS = {"VDD", "VSS"}
 NON_SCAN_FLOPS = re.compile(r"^DFF(HQN|HQ|LQN|LQ)x")
 SCAN_FLOPS = re.compile(r"^SDF[HL]x")
 KEPT_FLOPS = re.compile(r"^DFFASRHQN")      # reset synchronizer, no scan twin
-BUFFERS = re.compile(r"^(BUFx|HB\dx)")
-INVERTERS = re.compile(r"^INVx")
+BUFFERS = re.compile(r"^(BUFx|HB\dx|CKBUF)")
+INVERTERS = re.compile(r"^(INVx|CKINV)")
 FILLERS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 

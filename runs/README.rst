@@ -98,6 +98,41 @@ cell area without macros; utilization counts cells, taps and macros over the cor
      - 42,245, 7,787, 80.8%
      - `p3-outline.rst`_
 
+   * - p6
+     - (this commit)
+     - tlb_bank
+     - placement
+     - +44
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 13,014, n/r, 51.6%
+     - `p4-budgets.rst`_
+   * - p6
+     - (this commit)
+     - tlb_resp
+     - placement
+     - +45
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 19,420, n/r, 53.8%
+     - `p4-budgets.rst`_
+   * - p6
+     - (this commit)
+     - tlb_top
+     - placement
+     - +88
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 42,160, n/r, 80.9%
+     - `p4-budgets.rst`_
+
 .. _p1-first-placement.rst: p1-first-placement.rst
 .. _p2-apb-outputs.rst: p2-apb-outputs.rst
 .. _p3-outline.rst: p3-outline.rst
+.. _p4-budgets.rst: p4-budgets.rst

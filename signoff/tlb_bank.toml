@@ -26,6 +26,23 @@ output_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# Derived from the placed top: results and the fill broadcast cross the banks.
+[[timing.port]]
+name = "res_*"
+output_ns = [0.0, 0.612]
+
+[[timing.port]]
+name = "bfill_*"
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "lkp_*"
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.550]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
