@@ -99,7 +99,7 @@ cell area without macros; utilization counts cells, taps and macros over the cor
      - `p3-outline.rst`_
 
    * - p6
-     - (this commit)
+     - f3119d5
      - tlb_bank
      - placement
      - +44
@@ -110,7 +110,7 @@ cell area without macros; utilization counts cells, taps and macros over the cor
      - 13,014, n/r, 51.6%
      - `p4-budgets.rst`_
    * - p6
-     - (this commit)
+     - f3119d5
      - tlb_resp
      - placement
      - +45
@@ -121,7 +121,7 @@ cell area without macros; utilization counts cells, taps and macros over the cor
      - 19,420, n/r, 53.8%
      - `p4-budgets.rst`_
    * - p6
-     - (this commit)
+     - f3119d5
      - tlb_top
      - placement
      - +88

@@ -18,11 +18,11 @@ floorplan. Clock trees, routing, GDS and the sign-off runs are not done, so noth
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Main clock, placed, SS, 5% OCV, 27 ps uncertainty | 889 ps, WNS >= 0 | bank +96 ps, response +78 ps, top +65 ps (estimated parasitics, ideal clocks) | p3, db4846a |
+| Main clock, placed, SS, 5% OCV, 27 ps uncertainty | 889 ps, WNS >= 0 | bank +44 ps, response +45 ps, top +88 ps (estimated parasitics, ideal clocks, derived port budgets) | p6, f3119d5 |
 | Hold at FF | >= 0 | not run | open |
-| SLVT share of cells, each level | <= 35% | bank 0.3%, response 0.9%, top 4.5% | p3, db4846a |
-| Cells | about 113,000 | 113,299 placed (4 x 12,914 + 19,398 + 42,245) | p3, db4846a |
-| Starting utilization, partitions | 50% | bank 51.6%, response 53.6% after placement | p3, db4846a |
+| SLVT share of cells, each level | <= 35% | bank 0.6%, response 1.0%, top 4.1% | p6, f3119d5 |
+| Cells | about 113,000 | 113,636 placed (4 x 13,014 + 19,420 + 42,160) | p6, f3119d5 |
+| Starting utilization, partitions | 50% | bank 51.6%, response 53.8% after placement | p6, f3119d5 |
 | Outline | about 2.5:1, banks about 1:2.5 | 353.9 x 131.0 um (2.7:1), banks 48.2 x 125.0 um (1:2.6) | p3, db4846a |
 | Channels | <= 12 um | 8.1 um | p3, db4846a |
 | Throughput | 1 wave a cycle | see the testbench's `FIGURE waves_per_cycle` | open |
