@@ -35,7 +35,9 @@ reset_apb    APB resets at six points of a read in the middle of     ``apb_pread
              traffic, one between accesses                           an access in the first cycle after it completes
 fills        four pages of one 2 MB page with all requests sent and  request counts (4 and 1), hits and addresses of all
              with one sent, a hot page, back-to-back and unsolicited four pages against the page table, one request for
-             fills, fills without read or write permission           the hot page, dropped fills not installed, faults
+             fills, an unsolicited 2 MB fill over a miss whose       the hot page, dropped fills not installed, the held
+             request is held back, fills without read or write       miss still requested, faults
+             permission
 races        an ASID invalidate swept over 16 positions against one  the page is refilled with the new translation, at
              fill (and one of another ASID over 16 more), with       least eight fills cancelled, no request while the
              lookups of the page on a rotating port every cycle, a   dead entry waits
@@ -45,18 +47,35 @@ sizes        every SIZE_EN value, a page held twice after its size   SIZE_EN bit
 queue        twelve misses with ``miss_ready`` held low, then a      eight queued, eight requests once each, the rest
              slow and often closed L2 TLB                            requested after a retry
 parity       ERR_INJECT before fills, repeated lookups of a bad      the bad entry misses, is cleared, requested once
-             entry, an arm that outlives a clear                     more and hits afterwards
+             entry, an arm that outlives a clear, two bad entries    more and hits afterwards, both pages of a pair miss
+             under one lookup in each pair of ways of one size       until refilled
 apb          every register, unmapped addresses, address bits 1:0,   reset values, written values, ignored bits and
              every invalidate form and the writes that invalidate    writes, which ASIDs still hit afterwards
 entries      120 pages of three ASIDs and 310 pages of index 0 in    every copy of nearly every entry through its own
              all sizes over two ASIDs, each looked up on every port; port, stale entries after a reset, victim choice by
              pages that compete for one 2 MB and one 64 KB entry     age before and after a main reset, parity errors
-             pair, an ASID invalidate, a main reset, parity errors   found by each bank in ways of every size
-             placed on each port
+             pair, an ASID invalidate, a main reset, parity errors   found by each bank in ways of every size; every
+             placed on each port; then two sweeps that write every   swept entry through every port before and after the
+             entry once with ASIDs 20 and 21 alternating by entry,   invalidate and the reset, every resident page after
+             with hits in sets 16 to 31 between fills, each followed the parity clears, at least 8 fills whose victim a
+             by an ASID invalidate; two bad entries in the full      same-cycle hit moved
+             table, a main reset, and hits on each way through each
+             port timed to the victim choice of a fill
 ============ ======================================================= ===================================================
 
+The sweeps of the ``entries`` run aim each fill at one entry that the sweep has not yet written. The
+bench draws pages of random size and index, predicts each page's victim from the model's ages with
+the hash and size table of the specification, and sends only a page whose victim is still unwritten.
+An entry that stays younger than every competitor is reached by first rewriting one of them. Each
+sweep ends with all 256 entries written, so a fault confined to one entry of one copy is met by a
+page of a known ASID. The hits timed to a victim choice are aimed the same way: the bench looks for a
+resident page whose entry would be the victim and whose hit in the same cycle moves the choice to
+another way, holds the fill in the L2 TLB model, and releases it eight edges after the hit's wave is
+accepted.
+
 The ``races`` run uses seed 3 and ``queue`` seed 2; the others use seed 1. The twelve runs take about
-7 s in Verilator after a build of about 2.5 minutes, most of it the design.
+11 s in Verilator after a build of about 2.5 minutes, most of it the design. The ``entries`` run takes
+about 6 s of that (35 us of simulated time, under its watchdog of 80,000 edges).
 
 Checks in every run
 -------------------
@@ -131,9 +150,38 @@ Not checked
   through the top's outputs.
 - Scan shift; ``scan_en`` is held at 0.
 - Faults that reach a single entry of one copy are caught only when that entry holds a page before the
-  event that the fault spoils and the page is then looked up through that copy's port. The ``entries``
-  run fills nearly every entry for this, but not all. Of the default draw of one-bit mutants of the
-  present RTL, 26 of 30 and 20 of 20 in control logic are caught. The survivors are a parity error in
-  way 4 of bank 2 only, the chip enable of one data macro held at 1, the first flop of the APB side's
-  synchronizer of the main reset state held at 1, and one valid bit of bank 2 that a main reset does
-  not clear.
+  event that the fault spoils and the page is then looked up through that copy's port. The sweeps of
+  the ``entries`` run write every entry before the ASID invalidates and the main reset, but parity
+  clears, cancelled fills and particular age sequences still reach only the entries that the runs
+  happen to lead them to.
+
+We measured the mutant check with ``signoff run signoff/<level>.toml --only mutants`` on the present
+RTL, before and after the additions to the ``fills``, ``parity`` and ``entries`` runs.
+
+========= ====================== ====================== ====================== ======================
+Level     Drawn, before          Control, before        Drawn, after           Control, after
+========= ====================== ====================== ====================== ======================
+tlb_bank  25 of 30               18 of 20               29 of 30               20 of 20
+tlb_resp  25 of 30               19 of 20               27 of 30               20 of 20
+tlb_top   26 of 30               20 of 20               28 of 30               20 of 20
+========= ====================== ====================== ====================== ======================
+
+The survivors after the additions are listed below. The specification defines the behaviour that
+each of them changes, so each can be caught by more directed stimulus.
+
+- ``tlb_bank``: the valid bit of way 7, set 21 is written 1 by every fill write, so a cancelled fill
+  or a parity clear of that one entry leaves it valid. No run places a clear or a cancelled fill on
+  that entry and then looks up the page that the write left there.
+- ``tlb_resp``: bit 1 of the way of a parity clear stuck at 1 in one arm of the port priority, so
+  the clear goes to way w + 2. The wrong entry is cleared and the bad one is overwritten by the refill, which lands in the
+  same candidate ways, so only a later lookup of the page held in way w + 2 shows it.
+- ``tlb_top``: in bank 2 only, a parity error in way 4 ignored by the choice of the lowest way with an
+  error. It shows only when way 4 and a higher way of bank 2 report errors in one lookup and the
+  clear sent elsewhere spoils a page that is looked up later.
+- ``tlb_top``: the first flop of the APB side's synchronizer of the main reset state held at 1. An
+  access during a main reset is then refused by the main side instead of at once, and still ends with
+  ``apb_pslverr``. Only the number of wait states differs, which the bench does not check.
+- ``tlb_resp``: the saturation of one entry's age at 3 (an age of 2 that stays 2, or an age of 1 that
+  stays 1 and an age of 3 that wraps to 0). The victim choice differs only when that entry competes
+  at those ages with a lower way of equal age, which the sweeps reach for other entries but not for
+  these.
