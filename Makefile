@@ -114,26 +114,42 @@ ci-signoff-$(1):
 endef
 
 # CONTINUOUS INTEGRATION
-# Every step runs, and the last line counts them.
-CI_CHECKS = lock,design,bench
+# The sign-off checks of the three levels run in the background while the flow steps run; every
+# step runs, and the last line counts them.
+CI_CHECKS = lock,design,bench,mutants
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
 ci-equiv: place-tlb_bank
 	$(MAKE) --no-print-directory equiv-tlb_bank EQUIV_NETLIST=3_place.v
 
-CI_STEPS = $(LEVELS:%=ci-signoff-%) ci-flow ci-equiv $(LEVELS:%=early-%) $(LEVELS:%=check-floorplan-%)
+CI_FLOW_STEPS = ci-flow ci-equiv $(LEVELS:%=early-%) $(LEVELS:%=check-floorplan-%)
 
 .PHONY: budgets ci ci-equiv $(LEVELS:%=ci-signoff-%) $(LEVELS:%=check-floorplan-%)
 
 ci:
-	@passed=0; failed=0; missed=""; \
-	for step in $(CI_STEPS); do \
+	@mkdir -p $(BUILD)/ci; \
+	for level in $(LEVELS); do \
+		( $(MAKE) --no-print-directory ci-signoff-$$level > $(BUILD)/ci/$$level.log 2>&1; \
+		  echo $$? > $(BUILD)/ci/$$level.rc ) & \
+	done; \
+	passed=0; failed=0; missed=""; \
+	for step in $(CI_FLOW_STEPS); do \
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then \
 			passed=$$((passed + 1)); \
 		else \
 			failed=$$((failed + 1)); missed="$$missed $$step"; \
+		fi; \
+	done; \
+	wait; \
+	for level in $(LEVELS); do \
+		echo "== ci-signoff-$$level"; \
+		cat $(BUILD)/ci/$$level.log; \
+		if [ "$$(cat $(BUILD)/ci/$$level.rc 2>/dev/null)" = 0 ]; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); missed="$$missed ci-signoff-$$level"; \
 		fi; \
 	done; \
 	test -z "$$missed" || echo "failed steps:$$missed"; \
