@@ -25,10 +25,11 @@ floorplan. Clock trees, routing, GDS and the sign-off runs are not done, so noth
 | Starting utilization, partitions | 50% | bank 51.6%, response 53.8% after placement | p6, f3119d5 |
 | Outline | about 2.5:1, banks about 1:2.5 | 353.9 x 131.0 um (2.7:1), banks 48.2 x 125.0 um (1:2.6) | p3, db4846a |
 | Channels | <= 12 um | 8.1 um | p3, db4846a |
-| Throughput | 1 wave a cycle | see the testbench's `FIGURE waves_per_cycle` | open |
-| Latency, every port and lane | <= 13, one value | see `FIGURE latency_min`, `latency_max` | open |
+| Throughput | 1 wave a cycle | 1.000 waves a cycle (workload run) | sign-off bench check, CI run on 90b5858 |
+| Latency, every port and lane | <= 13, one value | 10 to 10 cycles; extra pass p at 10 + 5(p-1) | sign-off bench check, CI run on 90b5858 |
+| Testbench and mutants | every run passes; 85% of 30, 70% of 20 | 12 of 12 runs at every level; mutants caught: bank 29/30 and 20/20, response 27/30 and 20/20, top 28/30 and 20/20 | sign-off bench and mutants checks, CI run on 90b5858 |
 | Static IR drop | <= 3% per rail | not run | open |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | lock, design and early checks pass; the rest not run | open |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | lock, design, bench, mutants and the early checks (sdc, constrained, exceptions, taps) pass at every level; the rest not run | CI run on 90b5858; open |
 
 The runs are recorded in [runs/](runs/README.rst). The open items are those of the table above.
 
