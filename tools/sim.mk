@@ -17,7 +17,7 @@ BENCH_BIN = $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
 export TMPDIR ?= /tmp
 
-.PHONY: bench bench-build bench-sim vectors
+.PHONY: bench bench-build bench-sim vectors xcheck
 
 vectors:
 	python3 model/tlb_model.py
@@ -54,3 +54,12 @@ bench-sim:
 	  printf '%-22s %s\n' $$run $$result; \
 	done; \
 	exit $$failed
+
+# Four-state check that no control output is unknown after reset, on the RTL.
+XCHECK_FILES = $(BENCH_MODELS) $(BENCH_RTL) tb/tlb_xcheck_tb.sv
+
+xcheck:
+	@mkdir -p $(BENCH_DIR)
+	@poppy sim $(XCHECK_FILES) --top tlb_xcheck_tb --seed 1 > $(BENCH_DIR)/xcheck.log 2>&1; \
+	grep -E 'XCHECK|unknown control' $(BENCH_DIR)/xcheck.log | head -20; \
+	grep -q '^XCHECK PASS' $(BENCH_DIR)/xcheck.log
