@@ -75,7 +75,14 @@ accepted.
 
 The ``races`` run uses seed 3 and ``queue`` seed 2; the others use seed 1. The twelve runs take about
 11 s in Verilator after a build of about 2.5 minutes, most of it the design. The ``entries`` run takes
-about 6 s of that (35 us of simulated time, under its watchdog of 80,000 edges).
+about 6 s of that (35 us of simulated time, under its watchdog of 80,000 edges). All twelve runs also
+pass in the four-state simulator (``make bench-sim``, 38 s at d652444).
+
+A separate four-state bench, ``tb/tlb_xcheck_tb.sv`` (``make xcheck``), leaves every data input
+unknown, drives only the valid, select and ready inputs, and fails if ``req_ready``, ``rsp_valid``,
+``miss_valid``, ``fill_ready``, ``apb_pready`` or ``apb_pslverr`` is unknown in any of the 200 cycles
+after reset. It passes on the RTL, and a copy that never asserts ``rst_n`` fails on the four
+main-domain outputs.
 
 Checks in every run
 -------------------
