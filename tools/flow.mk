@@ -5,7 +5,7 @@ EQCHECK = eqcheck
 VIEWER = openroad
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-THREADS ?= 8
+THREADS ?= 6
 export TMPDIR = /tmp
 
 # Synthesis runs the team's Tcl script; the level's settings come through the environment.
