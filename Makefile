@@ -7,7 +7,8 @@ BUILD = build
 EQUIV_NETLIST = 1_synth.v
 
 .PHONY: all ci-flow ci-flow-checks $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) \
-	image-$(level) abstract-$(level) early-$(level) equiv-$(level))
+	image-$(level) abstract-$(level) early-$(level) equiv-$(level) scan-$(level) cts-$(level) grt-$(level) \
+	route-$(level) final-$(level) gds-$(level) routed-image-$(level) signoff-$(level))
 
 all: $(foreach level,$(LEVELS),place-$(level))
 
@@ -33,12 +34,15 @@ endef
 # LEVEL SETTINGS
 # Each level's settings reach the scripts as environment variables.
 SETTINGS = RTL_FILES BLACKBOXES DIE_AREA MACRO_SPAN MACRO_HALO PIN_BANDS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-	PLACE_DENSITY SIGNAL_WIRE_LAYER EXTRA_LEFS EXTRA_LIBS FRONT_END_WIDTH CHANNEL_WIDTH EAST_STRIP
+	PLACE_DENSITY HOLD_MARGIN SIGNAL_WIRE_LAYER EXTRA_LEFS EXTRA_LIBS FRONT_END_WIDTH CHANNEL_WIDTH EAST_STRIP
 level_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	$(foreach name,$(SETTINGS),$(name)="$($(1).$(name))")
 
 FLOORPLAN_SCRIPTS = flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.py
 PLACE_SCRIPTS = flow/common.tcl flow/checks.tcl flow/place.tcl flow/report.tcl
+SCAN_SCRIPTS = flow/common.tcl flow/checks.tcl flow/scan_stitch.tcl flow/report.tcl
+CTS_SCRIPTS = flow/corners.tcl flow/checks.tcl flow/cts.tcl flow/report.tcl flow/report_corners.tcl
+ROUTE_SCRIPTS = flow/corners.tcl flow/checks.tcl flow/report.tcl flow/report_corners.tcl
 
 define level_rules
 synth-$(1):
@@ -54,6 +58,42 @@ floorplan-$(1): synth-$(1) $$($(1).PARTITIONS:%=abstract-%)
 place-$(1): floorplan-$(1)
 	$$(call stage,$(1),place,$(BUILD)/$(1)/2_floorplan.odb $$(PLACE_SCRIPTS) constraints/$(1).sdc $$($(1).EXTRA_LIBS),\
 		env $$(call level_env,$(1)) $$(PNR_RUN) flow/place.tcl)
+
+# SCAN, CLOCK TREE AND ROUTING
+scan-$(1): place-$(1)
+	$$(call stage,$(1),scan,$(BUILD)/$(1)/3_place.odb $$(SCAN_SCRIPTS) constraints/$(1).sdc,\
+		env $$(call level_env,$(1)) $$(PNR_RUN) flow/scan_stitch.tcl)
+
+cts-$(1): scan-$(1)
+	$$(call stage,$(1),cts,$(BUILD)/$(1)/3_scan.odb $$(CTS_SCRIPTS) constraints/$(1).sdc,\
+		env $$(call level_env,$(1)) $$(PNR_RUN) flow/cts.tcl)
+
+grt-$(1): cts-$(1)
+	$$(call stage,$(1),grt,$(BUILD)/$(1)/4_cts.odb $$(ROUTE_SCRIPTS) flow/global_route.tcl constraints/$(1).sdc,\
+		env $$(call level_env,$(1)) $$(PNR_RUN) flow/global_route.tcl)
+
+route-$(1): grt-$(1)
+	$$(call stage,$(1),route,$(BUILD)/$(1)/5_1_grt.odb $$(ROUTE_SCRIPTS) flow/detail_route.tcl constraints/$(1).sdc,\
+		env $$(call level_env,$(1)) $$(PNR_RUN) flow/detail_route.tcl)
+
+final-$(1): route-$(1)
+	$$(call stage,$(1),final,$(BUILD)/$(1)/5_2_route.odb $$(ROUTE_SCRIPTS) flow/final.tcl flow/final_report.tcl \
+		constraints/$(1).sdc,\
+		env $$(call level_env,$(1)) $$(PNR_RUN) flow/final.tcl && \
+		for mode in func shift; do env $$(call level_env,$(1)) SIGNOFF_MODE=$$$$mode $$(PNR_RUN) flow/final_report.tcl || exit 1; done)
+
+gds-$(1): final-$(1)
+	$$(call stage,$(1),gds,$(BUILD)/$(1)/6_final.def flow/gds.py,\
+		python3 flow/gds.py $(BUILD)/$(1)/6_final.def $(1) $(BUILD)/$(1)/6_final.gds $$(PLATFORM_DIR) $$($(1).EXTRA_LEFS))
+
+routed-image-$(1): final-$(1)
+	$$(call stage,$(1),routed_image,$(BUILD)/$(1)/6_final.def flow/image.tcl,\
+		env $$(call level_env,$(1)) IMAGE_DEF=$(BUILD)/$(1)/6_final.def IMAGE_FILE=doc/images/$(1)_routed.png IMAGE_WIRES=1 \
+		$$(VIEWER_RUN) flow/image.tcl)
+
+# The whole sign-off of a routed level; its figures go to runs/signoff.csv.
+signoff-$(1): gds-$(1)
+	signoff run signoff/$(1).toml -j $(THREADS) --record --out $(BUILD)/signoff/$(1)
 
 image-$(1): place-$(1)
 	$$(call stage,$(1),image,$(BUILD)/$(1)/3_place.def flow/image.tcl,\

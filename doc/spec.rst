@@ -305,11 +305,12 @@ channel, bank 0, a channel, bank 1, a channel, bank 2, a channel, bank 3, a chan
 carries the clock spine, resets, scan and APB. The top places cells only in the front end, the north
 band and the channels, and keeps two rows (0.54 um) clear around each partition.
 
-- Bank, 48.2 x 125.0 um (1:2.6): the tag column (``WAYS`` macros, 89.6 um tall) along the west edge
-  and the data column along the east edge, pins facing the centre, where the hash, the valid and ASID
-  arrays, the compare and the select sit. The columns are centred, so bands of 17.7 um stay free above
-  and below them, and the bank's own pins lie at its west and east edges in those bands. SRAMs keep a
-  1 um halo.
+- Bank, 48.2 x 125.0 um (1:2.6): the tag column (``WAYS`` macros) along the west edge and the data
+  column along the east edge, pins facing the centre, where the hash, the valid and ASID arrays, the
+  compare and the select sit. The macros stand 11.28 um apart (235 M4 tracks), so that every SRAM pin
+  lies on an M4 track and the gaps meet M4's spacing to wide metal; each column spans 90.16 um. The
+  columns are centred, so bands of about 17.4 um stay free above and below them, and the bank's own
+  pins lie at its west and east edges in those bands. SRAMs keep a 1 um halo.
 - Response, 44.7 x 125.0 um: input registers along its west edge, the lane select in the middle, the
   output register along its east edge, the miss queue and ages in the north and south bands.
 - Front end, 73.8 um wide: F1 along the west edge beside the ``req_*`` pins, the slot stages from west

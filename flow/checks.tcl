@@ -132,3 +132,20 @@ proc check_constrained {report} {
     }
     puts "check: every endpoint constrained"
 }
+
+# ROUTING OVERFLOW
+# The global router may end with a few edges over capacity and go on. Its congestion report lists
+# each such edge, and is written only where there is one.
+proc check_overflow {report} {
+    if {![file exists $report]} {
+        puts "check: no routing overflow"
+        return
+    }
+    set channel [open $report]
+    set edges [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    if {$edges} {
+        error "check failed: global routing overflows on $edges gcell edges, see $report"
+    }
+    puts "check: no routing overflow"
+}

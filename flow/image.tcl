@@ -14,15 +14,22 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Layers/*" visible false
 
+# A routed level shows its signal wires over the cells.
+if {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES) eq "1"} {
+    gui::set_display_controls "Layers/*" visible true
+}
+
 # Offscreen, save_image needs an explicit area.
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
-# The longer side of the picture is 800 pixels.
+# The longer side of the picture is 800 pixels: the scale is set in microns a pixel, because a
+# width rounded to whole pixels can leave the height at 799.
 set longer [expr {max([$die dx], [$die dy])}]
-set width [expr {int(800.0 * [$die dx] / $longer)}]
+set resolution [expr {[ord::dbu_to_microns $longer] / 800.0}]
+set width [expr {[ord::dbu_to_microns [$die dx]] / $resolution}]
 
 # Cells narrower than a few pixels are not drawn, so a wide die shows its placement density.
 if {$width / [ord::dbu_to_microns [$die dx]] < 4} {
     gui::set_display_controls "Heat Maps/Placement Density" visible true
 }
-save_image -area $area -width $width [file normalize $::env(IMAGE_FILE)]
+save_image -area $area -resolution $resolution [file normalize $::env(IMAGE_FILE)]

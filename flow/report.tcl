@@ -21,6 +21,7 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
+    if {[string match FILLER* [$master getName]]} continue
     set cell_area [expr {$cell_area + $area}]
     if {[string match TAPCELL* [$master getName]]} continue
     incr cells

@@ -10,7 +10,13 @@ tlb_resp.MIN_ROUTING_LAYER = M2
 tlb_resp.MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
-tlb_resp.PLACE_DENSITY = 0.60
+# Below the bank's 0.60, so that the queue logic beside the west pins spreads: global routing
+# overflowed there.
+tlb_resp.PLACE_DENSITY = 0.55
+
+# CLOCK TREE AND ROUTING
+# Most hold buffers here sit on scan paths, and 10 ps over the 8 ps uncertainty needs fewer of them.
+tlb_resp.HOLD_MARGIN = 10
 
 # EARLY SIGN-OFF
 tlb_resp.EARLY_INPUT = 3_place.def

@@ -3,8 +3,9 @@ Runs
 
 One row for each run that reached a stage worth recording. Timing is at SS with 5% OCV and 27 ps
 setup uncertainty; after placement it uses estimated parasitics and ideal clocks. Hold, overflow and
-DRC are "n/a" until a run reaches clock tree, global route and detailed route. Area is the placed
-cell area without macros; utilization counts cells, taps and macros over the core.
+DRC are "n/a" until a run reaches clock tree, global route and detailed route. A routed row gives
+sign-off's extracted slack (setup at SS, hold at FF) and the router's violations under DRC. Area is
+the placed cell area without macros; utilization counts cells, taps and macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +133,32 @@ cell area without macros; utilization counts cells, taps and macros over the cor
      - 42,160, n/r, 80.9%
      - `p4-budgets.rst`_
 
+   * - r1
+     - after aabb026
+     - tlb_bank
+     - GDS and sign-off
+     - +7.8
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 15,507, 2,280, 55.9%
+     - `r1-tlb_bank-first-route.rst`_
+   * - r1
+     - after aabb026
+     - tlb_resp
+     - clock tree; global route overflows
+     - +1.0
+     - 0
+     - +10.0
+     - 1 edge
+     - n/a
+     - 23,518, 3,376, 60.4%
+     - `r1-tlb_resp-first-route.rst`_
+
 .. _p1-first-placement.rst: p1-first-placement.rst
 .. _p2-apb-outputs.rst: p2-apb-outputs.rst
 .. _p3-outline.rst: p3-outline.rst
 .. _p4-budgets.rst: p4-budgets.rst
+.. _r1-tlb_bank-first-route.rst: r1-tlb_bank-first-route.rst
+.. _r1-tlb_resp-first-route.rst: r1-tlb_resp-first-route.rst

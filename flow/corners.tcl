@@ -1,0 +1,19 @@
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+
+# CORNERS
+# Setup is judged at SS and hold at FF. The SRAM has a typical view only, which serves both.
+define_corners slow fast
+foreach {scene corner} {slow SS fast FF} {
+    foreach vt {LVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            read_liberty -corner $scene [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+        }
+        read_liberty -corner $scene $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    read_liberty -corner $scene $lib_dir/fakeram_32x46.lib
+}
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}

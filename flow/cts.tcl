@@ -1,0 +1,131 @@
+read_db $::env(BUILD_DIR)/3_scan.odb
+source flow/corners.tcl
+source flow/checks.tcl
+file mkdir $build/reports
+
+read_sdc_strict constraints/$design.sdc
+source $platform/setRC.tcl
+if {[info exists ::env(SIGNAL_WIRE_LAYER)] && $::env(SIGNAL_WIRE_LAYER) ne ""} {
+    set_wire_rc -signal -layer $::env(SIGNAL_WIRE_LAYER)
+}
+# The platform's clock wire is a lower layer's; the tree is estimated on M5.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder gives the SRAMs a macro tree of their own, which clocks them well before the
+# registers and costs hold buffers. Their clock pins come off before the tree, and each SRAM then
+# gets a buffer of its own beside the nearest leaf buffer of the register tree, on that buffer's
+# input. An SRAM's clock pin loads as much as 50 flops, too much to share a leaf with them.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] eq "clk" && [$iterm getNet] ne "NULL"} {
+            lappend sram_pins [list $iterm [[$iterm getNet] getName]]
+            $iterm disconnect
+        }
+    }
+}
+
+# CLOCK TREE
+set_cts_config -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -max_skew 20
+set_propagated_clock [all_clocks]
+
+# SRAMS ON THE REGISTER TREE
+# The net at the root of a tree net, through buffers and inverters, and the inversions on the way.
+proc tree_root {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} break
+        set cell [[$driver getInst] getMaster]
+        if {![regexp {^(BUF|INV|CKINV)} [$cell getName]]} break
+        if {[string match *INV* [$cell getName]]} { incr inversions }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} break
+    }
+    list [$net getName] $inversions
+}
+
+# Leaf nets: those whose buffer drives flop clock pins.
+set leaves {}
+foreach net [$block getNets] {
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]
+            && [[$iterm getMTerm] getName] eq "CLK"} {
+            incr registers
+        }
+    }
+    if {!$registers || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    lappend leaves [list $net $driver {*}[tree_root $net]]
+}
+
+foreach pin $sram_pins {
+    lassign $pin iterm root
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach leaf $leaves {
+        lassign $leaf net driver leaf_root inversions
+        if {$leaf_root ne $root || $inversions % 2} continue
+        lassign [$driver getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $net $distance $driver]
+        }
+    }
+    if {$best eq ""} {
+        error "clock tree: no leaf of $root for [[$iterm getInst] getName]"
+    }
+    lassign $best leaf_net distance leaf_driver
+    set name [string map {\\ "" [ _ ] _ . _} [[$iterm getInst] getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_$name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts "clock tree: [[$iterm getInst] getName] beside [$leaf_driver getName],\
+        [format %.1f [ord::dbu_to_microns $distance]] um away"
+}
+detailed_placement
+check_placement -verbose
+
+# PORT BUDGETS
+# The budgets count from the registers' mean clock arrival, which the SDC finds once the tree is
+# built.
+set ::clock_tree_built 1
+source constraints/$design.sdc
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency > $build/reports/cts_latency.rpt
+
+# REPAIR
+# Hold is repaired at FF with a margin over the 8 ps uncertainty, 15 ps unless the level sets its own.
+set hold_margin 15
+if {[info exists ::env(HOLD_MARGIN)] && $::env(HOLD_MARGIN) ne ""} {
+    set hold_margin $::env(HOLD_MARGIN)
+}
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+check_supply
+
+set stage cts
+estimate_parasitics -placement
+source flow/report.tcl
+source flow/report_corners.tcl
+
+write_db $build/4_cts.odb
+write_def $build/4_cts.def

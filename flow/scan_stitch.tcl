@@ -1,0 +1,226 @@
+read_db $::env(BUILD_DIR)/3_place.odb
+source flow/common.tcl
+source flow/checks.tcl
+file mkdir $build/reports
+
+read_sdc_strict constraints/$design.sdc
+source $platform/setRC.tcl
+if {[info exists ::env(SIGNAL_WIRE_LAYER)] && $::env(SIGNAL_WIRE_LAYER) ne ""} {
+    set_wire_rc -signal -layer $::env(SIGNAL_WIRE_LAYER)
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# CLOCK BRANCHES
+# A flop is on an ungated branch when its clock pin reaches the clk port through buffers and
+# inverters alone.
+proc ungated {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "clk"} { return 1 }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return 0 }
+        set cell [[$driver getInst] getMaster]
+        if {![regexp {^(BUF|INV|CKINV|HB)} [$cell getName]]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# SCAN FLOPS
+# Only SDFH flops are stitched: the flops with an asynchronous clear are of other masters.
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y [ungated $inst]]
+}
+set count [llength $flops]
+set chains [llength [get_ports scan_in*]]
+if {$chains != [llength [get_ports scan_out*]] || !$chains} {
+    error "scan stitch: [llength [get_ports scan_in*]] scan inputs and [llength [get_ports scan_out*]] outputs"
+}
+
+# ORDER BY LOCATION
+# Bands of about 4 um, walked west to east and back, then cut into one stretch a chain.
+set band [ord::microns_to_dbu 4.0]
+set ordered {}
+foreach flop $flops {
+    lassign $flop inst x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend ordered [list $row $key {*}$flop]
+}
+set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lrange $item 2 end }]
+
+# Every chain but the last takes an even number of flops, so that its inversions cancel.
+set lengths {}
+set left $count
+for {set chain 0} {$chain < $chains - 1} {incr chain} {
+    set length [expr {2 * round($left / (2.0 * ($chains - $chain)))}]
+    lappend lengths $length
+    set left [expr {$left - $length}]
+}
+lappend lengths $left
+
+# CHAINS
+# Placement kept the tie-low net of the SI pins untouched; the chains now take its loads.
+[$block findNet scan_tie_low] setDoNotTouch 0
+
+proc connect {iterm net} {
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $net
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc flop_output {inst} {
+    set iterm [$inst findITerm QN]
+    if {[$iterm getNet] eq "NULL"} {
+        $iterm connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+    }
+    return [$iterm getNet]
+}
+
+set report [open $build/reports/scan_chains.rpt w]
+set start 0
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set members [lrange $ordered $start [expr {$start + [lindex $lengths $chain] - 1}]]
+    incr start [llength $members]
+
+    # The first and the last flop must sit on an ungated branch: take the nearest such flop to
+    # each end of the stretch.
+    set free [lsearch -all -index 3 $members 1]
+    if {[llength $free] < 2} {
+        error "scan stitch: chain $chain has [llength $free] flops on an ungated clock branch"
+    }
+    set head [lindex $members [lindex $free 0]]
+    set tail [lindex $members [lindex $free end]]
+    set members [lreplace $members [lindex $free end] [lindex $free end]]
+    set members [lreplace $members [lindex $free 0] [lindex $free 0]]
+    set members [list $head {*}$members $tail]
+
+    # The scan input gets a buffer of its own beside its pin.
+    set input [port_net scan_in\[$chain\]]
+    set pin_box [[lindex [[$block findBTerm scan_in\[$chain\]] getBPins] 0] getBBox]
+    set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    connect [$buffer findITerm A] $input
+    set net [odb::dbNet_create $block scan_in_buffered_$chain]
+    connect [$buffer findITerm Y] $net
+
+    foreach member $members {
+        set inst [lindex $member 0]
+        connect [$inst findITerm SI] $net
+        set net [flop_output $inst]
+        puts $report "$chain [$inst getName]"
+    }
+
+    # The output buffer of the port takes the last flop's QN in place of the tie cell. An odd
+    # chain inverts once more there, so that every chain shifts out what it took in.
+    set output [port_net scan_out\[$chain\]]
+    set driver ""
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "scan stitch: scan_out\[$chain\] is not driven by a buffer"
+    }
+    if {[llength $members] % 2} {
+        $driver swapMaster [$db findMaster INVx2_ASAP7_75t_L]
+    }
+    connect [$driver findITerm A] $net
+    puts "scan stitch: chain $chain, [llength $members] flops, [llength $free] on ungated branches"
+}
+close $report
+
+# TIE CELLS
+# The tie-low net of the SI pins, and the tie cells that drove the scan outputs, are left without
+# loads.
+foreach net [$block getNets] {
+    set loads 0
+    set ties {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            lappend ties [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {[llength $ties] && !$loads && ![llength [$net getBTerms]]} {
+        foreach tie $ties { odb::dbInst_destroy $tie }
+        odb::dbNet_destroy $net
+    }
+}
+if {[$block findNet scan_tie_low] ne "NULL"} {
+    error "scan stitch: scan_tie_low still has loads"
+}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+        error "scan stitch: [$inst getName] has an open SI pin"
+    }
+}
+
+# INPUT BUFFERS
+# Placement's repair left some inputs driving logic straight from the pin. Each gets a buffer of
+# its own, kept from later repair, so that every switching port has one. Inputs that reach only
+# buffers, inverters and SRAM pins need none.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] eq "clk"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && ![regexp {^(BUF|INV)} [$master getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
+        -buffer_name input_buffer]
+    set_dont_touch $buffer
+    puts "scan stitch: buffer on input [$bterm getName]"
+}
+
+# LEGALIZE AND REPAIR
+# The SI loads lengthen the QN nets, and scan_en keeps the buffer tree that repair gave it.
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+check_supply
+check_constrained $build/reports/scan_unconstrained.rpt
+
+# SCAN ENABLE TREE
+set scan_loads 0
+foreach iterm [[$block findNet scan_en] getITerms] { incr scan_loads }
+puts "scan stitch: scan_en drives $scan_loads pins directly"
+if {$scan_loads > 64} {
+    error "scan stitch: scan_en has no buffer tree ($scan_loads loads)"
+}
+
+set stage scan
+estimate_parasitics -placement
+source flow/report.tcl
+
+write_db $build/3_scan.odb
+write_def $build/3_scan.def
+write_verilog $build/3_scan.v
