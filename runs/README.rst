@@ -134,7 +134,7 @@ the placed cell area without macros; utilization counts cells, taps and macros o
      - `p4-budgets.rst`_
 
    * - r1
-     - after aabb026
+     - aba5e7d
      - tlb_bank
      - GDS and sign-off
      - +7.8
@@ -145,7 +145,7 @@ the placed cell area without macros; utilization counts cells, taps and macros o
      - 15,507, 2,280, 55.9%
      - `r1-tlb_bank-first-route.rst`_
    * - r1
-     - after aabb026
+     - aba5e7d
      - tlb_resp
      - clock tree; global route overflows
      - +1.0
