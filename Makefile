@@ -156,7 +156,7 @@ endef
 # CONTINUOUS INTEGRATION
 # The sign-off checks of the three levels run in the background while the flow steps run; every
 # step runs, and the last line counts them.
-CI_CHECKS = lock,design,bench,mutants
+CI_CHECKS = lock,design,bench,coverage,mutants
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
