@@ -52,7 +52,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks at every level, the bank's flow through
+It runs the sign-off command's lock, design, bench, coverage and mutant checks at every level, the bank's flow through
 placement with its checks, the equivalence proof of the placed bank against the RTL, the early
 sign-off check of every level, and the floorplan target check of every placed level, and ends with
 a line that counts the passed and failed steps.
