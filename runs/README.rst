@@ -155,6 +155,17 @@ the placed cell area without macros; utilization counts cells, taps and macros o
      - n/a
      - 23,518, 3,376, 60.4%
      - `r1-tlb_resp-first-route.rst`_
+   * - r2
+     - (this commit)
+     - tlb_bank
+     - GDS and sign-off (ir, timing, routing, drc, lvs, grid, macros)
+     - +16.6
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 15,514, 2,281, 56.0%
+     - `r2-tlb_bank-ir.rst`_
 
 .. _p1-first-placement.rst: p1-first-placement.rst
 .. _p2-apb-outputs.rst: p2-apb-outputs.rst
@@ -162,3 +173,4 @@ the placed cell area without macros; utilization counts cells, taps and macros o
 .. _p4-budgets.rst: p4-budgets.rst
 .. _r1-tlb_bank-first-route.rst: r1-tlb_bank-first-route.rst
 .. _r1-tlb_resp-first-route.rst: r1-tlb_resp-first-route.rst
+.. _r2-tlb_bank-ir.rst: r2-tlb_bank-ir.rst

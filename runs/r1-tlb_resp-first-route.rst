@@ -61,3 +61,33 @@ leave one output register and do not turn. The next step is to spread the result
 the west edge, or to keep the input registers a column further east, before the response can route.
 
 Not checked: everything after global route, and sign-off.
+
+The west column, tried in r2
+----------------------------
+
+We tried the second of those steps, judged at global route only: a hard placement blockage from the
+row-end cells to 2.16 um (40 sites) along the side-band band (18.7 to 106.3 um), so that the input
+buffers and registers stand a column further east. Placement, scan and the tree ran through, and
+global routing overflowed on two edges in place of one:
+
+.. code-block:: text
+
+   M3              185475        100862           54.38%             0 /  1 /  1
+   M5              124478         56384           45.30%             0 /  1 /  1
+   bbox = (5.7000, 83.7900) - (6.2700, 84.3600)   capacity 20, usage 21
+   bbox = (0.0000, 106.0200) - (0.5700, 106.5900)
+
+=========================================== ========== ================================
+Change                                      Overflow   Note
+=========================================== ========== ================================
+r1 as kept (density 0.55, hold margin 10)   1          M3 at (3.4, 83.2) um, 21 of 21
+hard blockage 2.16 um along the sb band     2          M3 at (5.7, 83.8), M5 at (0.0, 106.0)
+=========================================== ========== ================================
+
+The M3 hot spot moved east by the blockage's width, together with the cells, and a second edge came
+up at the north end of the blockage, below the result pins. The wires that turn there follow their
+loads, so moving the cells alone moves the crowding with them. The blockage was taken back, and the
+rebuilt response is again at one edge, at (3.4, 83.2) um. The first step, spreading the result pins,
+was not tried: the edge that is left lies in the side-band band, 20 um south of them. What remains
+is to take part of the side-band off the west edge (the north edge has room), or a wider outline;
+both change the top.
