@@ -156,7 +156,7 @@ the placed cell area without macros; utilization counts cells, taps and macros o
      - 23,518, 3,376, 60.4%
      - `r1-tlb_resp-first-route.rst`_
    * - r2
-     - (this commit)
+     - a8da2f6
      - tlb_bank
      - GDS and sign-off (ir, timing, routing, drc, lvs, grid, macros)
      - +16.6
