@@ -79,7 +79,7 @@ First review
      - serious
      - Partition IR runs are fed at the top's landing points; M8 rows over the banks are at most 10 um
        apart.
-     - the bank's sign-off IR run fed at the top's landing points: open
+     - the bank's sign-off ir check fed at the top's M8 landing points: pass (0.67% and 0.71%, run r2 at a8da2f6); the top's run and the sum: open
    * - m1
      - The fill was written at the slot's B1 edge, where the wave ahead reads the same SRAM.
      - minor

@@ -166,6 +166,17 @@ the placed cell area without macros; utilization counts cells, taps and macros o
      - 0
      - 15,514, 2,281, 56.0%
      - `r2-tlb_bank-ir.rst`_
+   * - r3
+     - 225ba78
+     - tlb_bank
+     - whole sign-off: SIGNOFF PASS
+     - +16.6
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 12,202 synthesized, 2,250, n/r
+     - `r3-tlb_bank-signoff.rst`_
 
 .. _p1-first-placement.rst: p1-first-placement.rst
 .. _p2-apb-outputs.rst: p2-apb-outputs.rst
@@ -174,3 +185,4 @@ the placed cell area without macros; utilization counts cells, taps and macros o
 .. _r1-tlb_bank-first-route.rst: r1-tlb_bank-first-route.rst
 .. _r1-tlb_resp-first-route.rst: r1-tlb_resp-first-route.rst
 .. _r2-tlb_bank-ir.rst: r2-tlb_bank-ir.rst
+.. _r3-tlb_bank-signoff.rst: r3-tlb_bank-signoff.rst

@@ -15,15 +15,15 @@ same cycle. It is built as four hardened lookup banks (`tlb_bank`), a hardened r
 
 This is the trial netlist with a first routed partition. Every level is synthesized at full size and
 placed on its designed floorplan, and the testbench, its mutants and the early sign-off checks pass at
-every level in CI. The bank is routed to GDS and has had a whole sign-off run, which fails on branch
-coverage and static IR drop (listed in `signoff/pending`). The response stops at global route with one
-overflowed edge, and the top is not routed. Nothing is signed off.
+every level in CI. The bank is routed to GDS and signed off on its own: its whole sign-off run gives SIGNOFF PASS
+(run r3). The response stops at global route with one
+overflowed edge, and the top is not routed. Neither the response nor the top, and so not the design, is signed off.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Main clock, routed bank, SS, extracted | 889 ps, WNS >= 0 | bank +7.8 ps (sign-off) | r1, aba5e7d |
+| Main clock, routed bank, SS, extracted | 889 ps, WNS >= 0 | bank +16.6 ps (sign-off) | r2, a8da2f6 |
 | Main clock, placed, SS, 5% OCV, 27 ps uncertainty | 889 ps, WNS >= 0 | bank +44 ps, response +45 ps, top +88 ps (estimated parasitics, ideal clocks, derived port budgets) | p6, f3119d5 |
-| Hold at FF | >= 0 | bank +13.5 ps (sign-off, routed); response and top not routed | r1, aba5e7d; open |
+| Hold at FF | >= 0 | bank +12.3 ps (sign-off, routed); response and top not routed | r2, a8da2f6; open |
 | SLVT share of cells, each level | <= 35% | bank 0.6%, response 1.0%, top 4.1% | p6, f3119d5 |
 | Cells | about 113,000 | 113,636 placed (4 x 13,014 + 19,420 + 42,160) | p6, f3119d5 |
 | Starting utilization, partitions | 50% | bank 51.6%, response 53.8% after placement | p6, f3119d5 |
@@ -32,8 +32,8 @@ overflowed edge, and the top is not routed. Nothing is signed off.
 | Throughput | 1 wave a cycle | 1.000 waves a cycle (workload run) | sign-off bench check, CI run on 90b5858 |
 | Latency, every port and lane | <= 13, one value | 10 to 10 cycles; extra pass p at 10 + 5(p-1) | sign-off bench check, CI run on 90b5858 |
 | Testbench and mutants | every run passes; 85% of 30, 70% of 20 | 12 of 12 runs at every level; mutants caught: bank 29/30 and 20/20, response 27/30 and 20/20, top 28/30 and 20/20 | sign-off bench and mutants checks, CI run on 90b5858 |
-| Static IR drop | <= 3% per rail, bank share 0.75% | bank 1.12% (VDD) and 1.08% (VSS), at the tag SRAMs | r1, aba5e7d; open |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: SIGNOFF FAIL, 24 checks pass, coverage and ir fail (r1, aba5e7d; structure passes since b39bbaf); every level: lock, design, bench, mutants and the early checks pass (CI run on 90b5858) | open |
+| Static IR drop | <= 3% per rail, bank share 0.75% | bank 0.67% (VDD) and 0.71% (VSS), fed where the top's M8 rows will land; response and top not run | r2, a8da2f6; open for the sum |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: SIGNOFF PASS, 27 checks pass (r3, 225ba78); response and top: lock, design, bench, coverage, mutants and the early checks pass in CI, the rest not run | bank closed; response and top open |
 
 The runs are recorded in [runs/](runs/README.rst). The open items are those of the table above.
 
