@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/5_2_route.odb
+read_db $::env(BUILD_DIR)/5_3_eco.odb
 source flow/corners.tcl
 source flow/checks.tcl
 file mkdir $build/reports

@@ -12,6 +12,11 @@ source $platform/setRC.tcl
 # Clock nets keep to M4 and above, where the SRAMs' clock pins lie.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+if {[info exists ::env(LAYER_ADJUSTMENTS)]} {
+    foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
 
 # GLOBAL ROUTE
 # An overflow stops the stage here.

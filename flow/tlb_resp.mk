@@ -14,7 +14,16 @@ tlb_resp.MAX_ROUTING_LAYER = M6
 # overflowed there.
 tlb_resp.PLACE_DENSITY = 0.55
 
+# SCAN
+# The west edge's 929 input buffers filled the first 3 um beside it, and global routing overflowed
+# there after repair; two free sites each side spread them.
+tlb_resp.INPUT_BUFFER_PADDING = 2
+
 # CLOCK TREE AND ROUTING
+# Beside the west edge's input pins the vertical layers run full. With a quarter of M3 and M5 held
+# back for detailed routing, one to five edges there overflowed by a track; with M3 alone lowered,
+# one still did. With 15% held back on both, global routing fits before and after repair.
+tlb_resp.LAYER_ADJUSTMENTS = M3 0.15 M5 0.15
 # Most hold buffers here sit on scan paths, and 10 ps over the 8 ps uncertainty needs fewer of them.
 tlb_resp.HOLD_MARGIN = 10
 
