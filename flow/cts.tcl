@@ -18,9 +18,10 @@ set block [ord::get_db_block]
 # registers and costs hold buffers. Their clock pins come off before the tree, and each SRAM then
 # gets a buffer of its own beside the nearest leaf buffer of the register tree, on that buffer's
 # input. An SRAM's clock pin loads as much as 50 flops, too much to share a leaf with them.
+# Partitions at the top stay on the tree, which balances their insertion delay from their views.
 set sram_pins {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] eq "clk" && [$iterm getNet] ne "NULL"} {
             lappend sram_pins [list $iterm [[$iterm getNet] getName]]

@@ -9,65 +9,151 @@ if {[info exists ::env(SIGNAL_WIRE_LAYER)] && $::env(SIGNAL_WIRE_LAYER) ne ""} {
     set_wire_rc -signal -layer $::env(SIGNAL_WIRE_LAYER)
 }
 
-set block [ord::get_db_block]
-set db [ord::get_db]
-
 # CLOCK BRANCHES
-# A flop is on an ungated branch when its clock pin reaches the clk port through buffers and
-# inverters alone.
-proc ungated {inst} {
+# A flop's clock root is the port that its clock pin reaches through buffers, inverters and clock
+# gates; it is on an ungated branch when no clock gate lies on the way.
+proc clock_root {inst} {
     set net [[$inst findITerm CLK] getNet]
+    set gated 0
     for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
         foreach bterm [$net getBTerms] {
-            if {[$bterm getName] eq "clk"} { return 1 }
+            return [list [$bterm getName] [expr {!$gated}]]
         }
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver $iterm }
         }
-        if {$driver eq ""} { return 0 }
+        if {$driver eq ""} break
         set cell [[$driver getInst] getMaster]
-        if {![regexp {^(BUF|INV|CKINV|HB)} [$cell getName]]} { return 0 }
-        set net [[[$driver getInst] findITerm A] getNet]
+        if {[string match ICG* [$cell getName]]} {
+            set gated 1
+            set net [[[$driver getInst] findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$cell getName]]} {
+            set net [[[$driver getInst] findITerm A] getNet]
+        } else {
+            break
+        }
     }
-    return 0
+    return [list "" 0]
 }
 
-# SCAN FLOPS
-# Only SDFH flops are stitched: the flops with an asynchronous clear are of other masters.
-set flops {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y [ungated $inst]]
-}
-set count [llength $flops]
+# DOMAINS
+# SCAN_DOMAINS lists clock, first chain and last chain; by default every chain takes clk. Chains
+# outside the list belong to partitions and are joined in the netlist.
 set chains [llength [get_ports scan_in*]]
 if {$chains != [llength [get_ports scan_out*]] || !$chains} {
     error "scan stitch: [llength [get_ports scan_in*]] scan inputs and [llength [get_ports scan_out*]] outputs"
 }
+set domains [list clk 0 [expr {$chains - 1}]]
+if {[info exists ::env(SCAN_DOMAINS)] && $::env(SCAN_DOMAINS) ne ""} {
+    set domains $::env(SCAN_DOMAINS)
+}
+
+# SCAN FLOPS
+# Only SDFH flops are stitched: the flops with an asynchronous clear are of other masters.
+set block [ord::get_db_block]
+set db [ord::get_db]
+foreach {clock first last} $domains {
+    set flops($clock) {}
+}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [clock_root $inst] root free
+    if {![info exists flops($root)]} {
+        error "scan stitch: [$inst getName] is clocked from '$root', which has no chains"
+    }
+    lassign [$inst getLocation] x y
+    lappend flops($root) [list $inst $x $y $free]
+}
 
 # ORDER BY LOCATION
-# Bands of about 4 um, walked west to east and back, then cut into one stretch a chain.
-set band [ord::microns_to_dbu 4.0]
-set ordered {}
-foreach flop $flops {
-    lassign $flop inst x y
-    set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend ordered [list $row $key {*}$flop]
+# Bands of about 4 um, walked west to east and back. Every chain of a domain but its last takes an
+# even number of flops, so that its inversions cancel.
+proc snake_order {flops} {
+    set band [ord::microns_to_dbu 4.0]
+    set ordered {}
+    foreach flop $flops {
+        lassign $flop inst x y
+        set row [expr {$y / $band}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend ordered [list $row $key {*}$flop]
+    }
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lrange $item 2 end }]
 }
-set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lrange $item 2 end }]
 
-# Every chain but the last takes an even number of flops, so that its inversions cancel.
-set lengths {}
-set left $count
-for {set chain 0} {$chain < $chains - 1} {incr chain} {
-    set length [expr {2 * round($left / (2.0 * ($chains - $chain)))}]
-    lappend lengths $length
-    set left [expr {$left - $length}]
+proc can_end {flop} {
+    expr {[lindex $flop 3] && ![string match *_sync.first* [[lindex $flop 0] getName]]}
 }
-lappend lengths $left
+
+# Each domain is first cut into one stretch a chain. Where a stretch holds fewer than two flops that
+# can end a chain (at the top, whole stretches of the die are gated), the flops on an ungated branch
+# are shared out in their own order instead, two at least to a chain, and the others cut around
+# them.
+proc cut_chains {flops first last} {
+    set count [llength $flops]
+    set plan {}
+    set taken 0
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        if {$chain < $last} {
+            set length [expr {2 * round(($count - $taken) / (2.0 * ($last - $chain + 1)))}]
+        } else {
+            set length [expr {$count - $taken}]
+        }
+        set members [lrange $flops $taken [expr {$taken + $length - 1}]]
+        set ends 0
+        foreach flop $members { incr ends [can_end $flop] }
+        if {$ends < 2} { return {} }
+        lappend plan $chain $members
+        incr taken $length
+    }
+    return $plan
+}
+
+proc share_ends {flops first last} {
+    set ends {}
+    set others {}
+    foreach flop $flops {
+        if {[can_end $flop]} { lappend ends $flop } else { lappend others $flop }
+    }
+    set count [llength $flops]
+    set chain_count [expr {$last - $first + 1}]
+    if {[llength $ends] < 2 * $chain_count} {
+        error "scan stitch: [llength $ends] flops on an ungated branch for $chain_count chains"
+    }
+    set plan {}
+    set taken 0
+    set ends_taken 0
+    set others_taken 0
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        set left [expr {$last - $chain + 1}]
+        if {$chain < $last} {
+            set length [expr {2 * round(($count - $taken) / (2.0 * $left))}]
+            set end_share [expr {([llength $ends] - $ends_taken) / $left}]
+        } else {
+            set length [expr {$count - $taken}]
+            set end_share [expr {[llength $ends] - $ends_taken}]
+        }
+        set other_share [expr {$length - $end_share}]
+        set members [concat [lrange $ends $ends_taken [expr {$ends_taken + $end_share - 1}]] \
+            [lrange $others $others_taken [expr {$others_taken + $other_share - 1}]]]
+        lappend plan $chain [snake_order $members]
+        incr ends_taken $end_share
+        incr others_taken $other_share
+        incr taken $length
+    }
+    return $plan
+}
+
+set plan {}
+foreach {clock first last} $domains {
+    set ordered [snake_order $flops($clock)]
+    set domain_plan [cut_chains $ordered $first $last]
+    if {![llength $domain_plan]} {
+        puts "scan stitch: $clock chains share out the flops on ungated branches"
+        set domain_plan [share_ends $ordered $first $last]
+    }
+    lappend plan {*}$domain_plan
+}
 
 # CHAINS
 # Placement kept the tie-low net of the SI pins untouched; the chains now take its loads.
@@ -98,15 +184,16 @@ proc flop_output {inst} {
 }
 
 set report [open $build/reports/scan_chains.rpt w]
-set start 0
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set members [lrange $ordered $start [expr {$start + [lindex $lengths $chain] - 1}]]
-    incr start [llength $members]
+foreach {chain members} $plan {
 
     # The first and the last flop must sit on an ungated branch: take the nearest such flop to
-    # each end of the stretch.
-    set free [lsearch -all -index 3 $members 1]
+    # each end of the stretch. A synchronizer's first stage never ends a chain, since its input
+    # comes from the other clock.
+    set free {}
+    for {set index 0} {$index < [llength $members]} {incr index} {
+        if {[can_end [lindex $members $index]]} { lappend free $index }
+    }
     if {[llength $free] < 2} {
         error "scan stitch: chain $chain has [llength $free] flops on an ungated clock branch"
     }
@@ -182,10 +269,11 @@ foreach inst [$block getInsts] {
 # Placement's repair left some inputs driving logic straight from the pin. Each gets a buffer of
 # its own, kept from later repair, so that every switching port has one. Inputs that reach only
 # buffers, inverters and SRAM pins need none.
+set input_buffers {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    if {[$bterm getName] eq "clk"} continue
+    if {[$bterm getName] in {clk pclk}} continue
     set bare 0
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
@@ -195,7 +283,15 @@ foreach bterm [$block getBTerms] {
     set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
         -buffer_name input_buffer]
     set_dont_touch $buffer
+    lappend input_buffers $buffer
     puts "scan stitch: buffer on input [$bterm getName]"
+}
+
+# Where hundreds of inputs share an edge, their buffers pile up against it and leave the wires no
+# room: INPUT_BUFFER_PADDING keeps that many sites free beside each.
+if {[info exists ::env(INPUT_BUFFER_PADDING)] && [llength $input_buffers]} {
+    set_placement_padding -instances $input_buffers \
+        -left $::env(INPUT_BUFFER_PADDING) -right $::env(INPUT_BUFFER_PADDING)
 }
 
 # LEGALIZE AND REPAIR

@@ -22,6 +22,10 @@ tlb_top.EXTRA_LIBS = $(BUILD)/tlb_bank/tlb_bank_SS.lib $(BUILD)/tlb_resp/tlb_res
 tlb_top.PLACE_DENSITY = 0.60
 tlb_top.SIGNAL_WIRE_LAYER = M6
 
+# SCAN
+# The top's own chains: 0 to 6 on clk, 7 on pclk. Chains 8 to 18 run through the partitions.
+tlb_top.SCAN_DOMAINS = clk 0 6 pclk 7 7
+
 # EARLY SIGN-OFF
 # The partitions have no views in sign-off's eyes yet, so the early check reads the netlist.
 tlb_top.EARLY_INPUT = 1_synth.v
