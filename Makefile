@@ -8,7 +8,7 @@ EQUIV_NETLIST = 1_synth.v
 
 .PHONY: all ci-flow ci-flow-checks $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) \
 	image-$(level) abstract-$(level) early-$(level) equiv-$(level) scan-$(level) cts-$(level) grt-$(level) \
-	route-$(level) final-$(level) gds-$(level) routed-image-$(level) signoff-$(level))
+	route-$(level) eco-$(level) final-$(level) gds-$(level) routed-image-$(level) signoff-$(level))
 
 all: $(foreach level,$(LEVELS),place-$(level))
 
@@ -44,6 +44,10 @@ SCAN_SCRIPTS = flow/common.tcl flow/checks.tcl flow/scan_stitch.tcl flow/report.
 CTS_SCRIPTS = flow/corners.tcl flow/checks.tcl flow/cts.tcl flow/report.tcl flow/report_corners.tcl
 ROUTE_SCRIPTS = flow/corners.tcl flow/checks.tcl flow/report.tcl flow/report_corners.tcl
 
+# Partition views come from the final database, or with ABSTRACT_STAGE=place from the placed one.
+ABSTRACT_STAGE ?= final
+ABSTRACT_DB = $(if $(filter place,$(ABSTRACT_STAGE)),3_place.odb,6_final.odb)
+
 define level_rules
 synth-$(1):
 	$$(call stage,$(1),synth,$$($(1).RTL_FILES) constraints/$(1).sdc tools/synth.tcl /opt/signoff/sdc.tcl,\
@@ -62,7 +66,9 @@ place-$(1): floorplan-$(1)
 # SCAN, CLOCK TREE AND ROUTING
 scan-$(1): place-$(1)
 	$$(call stage,$(1),scan,$(BUILD)/$(1)/3_place.odb $$(SCAN_SCRIPTS) constraints/$(1).sdc,\
-		env $$(call level_env,$(1)) $$(PNR_RUN) flow/scan_stitch.tcl)
+		env $$(call level_env,$(1)) $$(if $$($(1).SCAN_DOMAINS),SCAN_DOMAINS="$$($(1).SCAN_DOMAINS)") \
+		$$(if $$($(1).INPUT_BUFFER_PADDING),INPUT_BUFFER_PADDING=$$($(1).INPUT_BUFFER_PADDING)) \
+		$$(PNR_RUN) flow/scan_stitch.tcl)
 
 cts-$(1): scan-$(1)
 	$$(call stage,$(1),cts,$(BUILD)/$(1)/3_scan.odb $$(CTS_SCRIPTS) constraints/$(1).sdc,\
@@ -70,14 +76,20 @@ cts-$(1): scan-$(1)
 
 grt-$(1): cts-$(1)
 	$$(call stage,$(1),grt,$(BUILD)/$(1)/4_cts.odb $$(ROUTE_SCRIPTS) flow/global_route.tcl constraints/$(1).sdc,\
-		env $$(call level_env,$(1)) $$(PNR_RUN) flow/global_route.tcl)
+		env $$(call level_env,$(1)) $$(if $$($(1).LAYER_ADJUSTMENTS),LAYER_ADJUSTMENTS="$$($(1).LAYER_ADJUSTMENTS)") \
+		$$(PNR_RUN) flow/global_route.tcl)
 
 route-$(1): grt-$(1)
 	$$(call stage,$(1),route,$(BUILD)/$(1)/5_1_grt.odb $$(ROUTE_SCRIPTS) flow/detail_route.tcl constraints/$(1).sdc,\
 		env $$(call level_env,$(1)) $$(PNR_RUN) flow/detail_route.tcl)
 
-final-$(1): route-$(1)
-	$$(call stage,$(1),final,$(BUILD)/$(1)/5_2_route.odb $$(ROUTE_SCRIPTS) flow/final.tcl flow/final_report.tcl \
+# A routed level that misses timing is repaired in one scripted round.
+eco-$(1): route-$(1)
+	$$(call stage,$(1),eco,$(BUILD)/$(1)/5_2_route.odb $$(ROUTE_SCRIPTS) flow/eco.tcl constraints/$(1).sdc,\
+		env $$(call level_env,$(1)) $$(PNR_RUN) flow/eco.tcl)
+
+final-$(1): eco-$(1)
+	$$(call stage,$(1),final,$(BUILD)/$(1)/5_3_eco.odb $$(ROUTE_SCRIPTS) flow/final.tcl flow/final_report.tcl \
 		constraints/$(1).sdc,\
 		env $$(call level_env,$(1)) $$(PNR_RUN) flow/final.tcl && \
 		for mode in func shift; do env $$(call level_env,$(1)) SIGNOFF_MODE=$$$$mode $$(PNR_RUN) flow/final_report.tcl || exit 1; done)
@@ -105,11 +117,13 @@ early-$(1): $$(if $$(filter %.v,$$($(1).EARLY_INPUT)),synth-$(1),place-$(1))
 	@test -f signoff/$(1).toml || { echo "early-$(1): signoff/$(1).toml is missing"; exit 1; }
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/$$($(1).EARLY_INPUT) --out $(BUILD)/early/$(1)
 
-# The top places each partition as a macro: an abstract LEF from its placed database and one
-# Liberty view per corner, each written in a session of its own.
-abstract-$(1): place-$(1)
-	$$(call stage,$(1),abstract,$(BUILD)/$(1)/3_place.odb flow/abstract.tcl constraints/$(1).sdc,\
-		for corner in SS TT FF; do env $$(call level_env,$(1)) CORNER=$$$$corner SDC_VIEW=1 $$(PNR_RUN) flow/abstract.tcl || exit 1; done)
+# The top places each partition as a macro: an abstract LEF from its final database and one
+# Liberty view per corner, each written in a session of its own. Early views from the placed
+# database let the top be placed before the partitions are routed.
+abstract-$(1): $(ABSTRACT_STAGE)-$(1)
+	$$(call stage,$(1),abstract,$(BUILD)/$(1)/$(ABSTRACT_DB) flow/common.tcl flow/abstract.tcl constraints/$(1).sdc,\
+		for corner in SS TT FF; do env $$(call level_env,$(1)) ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNER=$$$$corner \
+		SDC_VIEW=1 $$(PNR_RUN) flow/abstract.tcl || exit 1; done)
 
 # The synthesized netlist by default; EQUIV_NETLIST=3_place.v proves the placed one, scan flops
 # and all.
@@ -153,9 +167,16 @@ ci-signoff-$(1):
 	signoff run signoff/$(1).toml --only $$(CI_CHECKS) --out $(BUILD)/ci/$(1)
 endef
 
+# SUPPLY FEED POINTS
+# The top's bumps, and the points where its straps land on the response, for the sign-off IR runs.
+power-sources: floorplan-tlb_top floorplan-tlb_resp
+	python3 flow/power_sources.py $(BUILD)/tlb_top/2_floorplan.def $(BUILD)/tlb_resp/2_floorplan.def \
+		signoff/tlb_top_power.toml signoff/tlb_resp_power.toml
+
 # CONTINUOUS INTEGRATION
 # The sign-off checks of the three levels run in the background while the flow steps run; every
-# step runs, and the last line counts them.
+# step runs, and the last line counts them. The top is placed against early partition views, since
+# routing both partitions would take most of an hour.
 CI_CHECKS = lock,design,bench,coverage,mutants
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
@@ -165,7 +186,7 @@ ci-equiv: place-tlb_bank
 
 CI_FLOW_STEPS = ci-flow ci-equiv $(LEVELS:%=early-%) $(LEVELS:%=check-floorplan-%)
 
-.PHONY: budgets ci ci-equiv $(LEVELS:%=ci-signoff-%) $(LEVELS:%=check-floorplan-%)
+.PHONY: budgets power-sources ci ci-equiv $(LEVELS:%=ci-signoff-%) $(LEVELS:%=check-floorplan-%)
 
 ci:
 	@mkdir -p $(BUILD)/ci; \
@@ -176,7 +197,7 @@ ci:
 	passed=0; failed=0; missed=""; \
 	for step in $(CI_FLOW_STEPS); do \
 		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then \
+		if $(MAKE) --no-print-directory $$step ABSTRACT_STAGE=place; then \
 			passed=$$((passed + 1)); \
 		else \
 			failed=$$((failed + 1)); missed="$$missed $$step"; \

@@ -1,13 +1,33 @@
-read_db $::env(BUILD_DIR)/3_place.odb
+# The final database by default; ABSTRACT_STAGE=place gives early views from the placed one.
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "final"}]
+if {$stage eq "final"} {
+    read_db $::env(BUILD_DIR)/6_final.odb
+} else {
+    read_db $::env(BUILD_DIR)/3_place.odb
+}
 source flow/common.tcl
 
-# The view's SDC has no driving cells, which would count into every arc.
+# The view's SDC has no driving cells, which would count into every arc, and leaves scan_en free,
+# so that the shift arcs are present.
 if {![info exists ::env(SDC_VIEW)]} {
     error "abstract.tcl: run with SDC_VIEW set"
 }
+if {$stage eq "final"} {
+    set ::clock_tree_built 1
+}
 read_sdc constraints/$design.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# PARASITICS
+# One corner is loaded in this session, so the view gets that corner's delays only.
+if {$stage eq "final"} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+report_checks -path_delay max -format end -group_path_count 5
+report_checks -path_delay min -format end -group_path_count 5
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build/$design.lef

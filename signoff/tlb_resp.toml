@@ -1,4 +1,4 @@
-include = "signoff/tlb_resp.limits.toml"
+include = ["signoff/tlb_resp.limits.toml", "signoff/tlb_resp_power.toml"]
 design = "designs/tlb_resp.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/tlb_top.limits.toml"
+include = ["signoff/tlb_top.limits.toml", "signoff/tlb_top_power.toml"]
 design = "designs/tlb_top.json"
 
 [files]
@@ -45,11 +45,13 @@ load_ff = 5.0
 [[macro]]
 name = "tlb_bank"
 lef = "build/tlb_bank/tlb_bank.lef"
+gds = "build/tlb_bank/6_final.gds"
 lib = { slow = "build/tlb_bank/tlb_bank_SS.lib", typical = "build/tlb_bank/tlb_bank_TT.lib", fast = "build/tlb_bank/tlb_bank_FF.lib" }
 
 [[macro]]
 name = "tlb_resp"
 lef = "build/tlb_resp/tlb_resp.lef"
+gds = "build/tlb_resp/6_final.gds"
 lib = { slow = "build/tlb_resp/tlb_resp_SS.lib", typical = "build/tlb_resp/tlb_resp_TT.lib", fast = "build/tlb_resp/tlb_resp_FF.lib" }
 
 # Coverage exclusions, each with its reason
