@@ -107,3 +107,9 @@ set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks p
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# The shift enable reaches the APB domain's flops too. In the flow's own mode it gets the eleven clk
+# periods that it has at the clk flops, in place of the crossing's bound.
+if {$mode eq "flow"} {
+    set_max_delay [expr {11 * 889}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
+}

@@ -14,6 +14,9 @@ foreach {scene corner} {slow SS fast FF} {
         read_liberty -corner $scene $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
     read_liberty -corner $scene $lib_dir/fakeram_32x46.lib
+    foreach lib [expr {[info exists ::env(EXTRA_LIBS)] ? $::env(EXTRA_LIBS) : ""}] {
+        read_liberty -corner $scene [string map [list _SS.lib _$corner.lib] $lib]
+    }
 }
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}

@@ -13,6 +13,19 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 
+# FENCES
+# The station fences have served placement. The tree builder keeps its buffers out of a fence that
+# they don't belong to, and put a station's leaf buffers 110 um away in a free channel, so the
+# fences go before the tree. The stations' cells stay where placement left them.
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] { $group removeInst $inst }
+        odb::dbGroup_destroy $group
+    }
+    puts "clock tree: fence [$region getName] removed"
+    odb::dbRegion_destroy $region
+}
+
 # SRAM CLOCK PINS
 # The tree builder gives the SRAMs a macro tree of their own, which clocks them well before the
 # registers and costs hold buffers. Their clock pins come off before the tree, and each SRAM then
@@ -118,7 +131,10 @@ if {[info exists ::env(HOLD_MARGIN)] && $::env(HOLD_MARGIN) ne ""} {
 }
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+# At the top, the gated branches reach their registers up to 30 ps after the ungated ones at FF,
+# though the tree is balanced at SS: the west inputs and scan links across branches take about
+# 10,000 hold buffers, over the repair's default cap of a fifth of the cells.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 check_supply

@@ -15,9 +15,10 @@ if {[info exists ::env(SIGNAL_WIRE_LAYER)] && $::env(SIGNAL_WIRE_LAYER) ne ""} {
 proc clock_root {inst} {
     set net [[$inst findITerm CLK] getNet]
     set gated 0
+    set gate ""
     for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
         foreach bterm [$net getBTerms] {
-            return [list [$bterm getName] [expr {!$gated}]]
+            return [list [$bterm getName] [expr {!$gated}] $gate]
         }
         set driver ""
         foreach iterm [$net getITerms] {
@@ -26,6 +27,7 @@ proc clock_root {inst} {
         if {$driver eq ""} break
         set cell [[$driver getInst] getMaster]
         if {[string match ICG* [$cell getName]]} {
+            if {!$gated} { set gate [[$driver getInst] getName] }
             set gated 1
             set net [[[$driver getInst] findITerm CLK] getNet]
         } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$cell getName]]} {
@@ -34,7 +36,7 @@ proc clock_root {inst} {
             break
         }
     }
-    return [list "" 0]
+    return [list "" 0 ""]
 }
 
 # DOMAINS
@@ -58,12 +60,12 @@ foreach {clock first last} $domains {
 }
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    lassign [clock_root $inst] root free
+    lassign [clock_root $inst] root free gate
     if {![info exists flops($root)]} {
         error "scan stitch: [$inst getName] is clocked from '$root', which has no chains"
     }
     lassign [$inst getLocation] x y
-    lappend flops($root) [list $inst $x $y $free]
+    lappend flops($root) [list $inst $x $y $free $gate]
 }
 
 # ORDER BY LOCATION
@@ -78,7 +80,39 @@ proc snake_order {flops} {
         set key [expr {$row % 2 ? -$x : $x}]
         lappend ordered [list $row $key {*}$flop]
     }
-    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lrange $item 2 end }]
+    set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lrange $item 2 end }]
+    if {![info exists ::env(SCAN_ORDER)] || $::env(SCAN_ORDER) ne "gate"} {
+        return $ordered
+    }
+
+    # With SCAN_ORDER=gate, the flops behind each clock gate follow one another, gates from west to
+    # east, so that a chain changes branch a few times only. Between branches the clock skew comes
+    # to tens of ps at FF, and every such link of a QN straight into SI needs hold buffers.
+    array set counts {}
+    array set sums {}
+    foreach flop $ordered {
+        set gate [lindex $flop 4]
+        if {![info exists counts($gate)]} {
+            set counts($gate) 0
+            set sums($gate) 0
+        }
+        incr counts($gate)
+        incr sums($gate) [lindex $flop 1]
+    }
+    set ranks {}
+    foreach gate [array names counts] {
+        lappend ranks [list $gate [expr {$sums($gate) / $counts($gate)}]]
+    }
+    set rank 0
+    foreach item [lsort -integer -index 1 $ranks] {
+        set rank_of([lindex $item 0]) [incr rank]
+    }
+    set grouped {}
+    set position 0
+    foreach flop $ordered {
+        lappend grouped [list $rank_of([lindex $flop 4]) [incr position] $flop]
+    }
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $grouped]] { lindex $item 2 }]
 }
 
 proc can_end {flop} {
@@ -265,26 +299,51 @@ foreach inst [$block getInsts] {
     }
 }
 
-# INPUT BUFFERS
-# Placement's repair left some inputs driving logic straight from the pin. Each gets a buffer of
-# its own, kept from later repair, so that every switching port has one. Inputs that reach only
-# buffers, inverters and SRAM pins need none.
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, kept from later repair, which otherwise removed or
+# rebuilt some of them. An input whose loads are not all buffers, and an output whose driver is
+# not a buffer, gets a new one; the buffers that placement put on the others are kept as they are.
 set input_buffers {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     if {[$bterm getName] in {clk pclk}} continue
-    set bare 0
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![$master isBlock] && ![regexp {^(BUF|INV)} [$master getName]]} { set bare 1 }
+    if {[$bterm getIoType] eq "INPUT"} {
+        set bare 0
+        set loads {}
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} continue
+            if {[string match BUF* [$master getName]]} {
+                lappend loads [$iterm getInst]
+            } else {
+                set bare 1
+            }
+        }
+        if {!$bare} {
+            foreach load $loads { set_dont_touch [get_cells [$load getName]] }
+            continue
+        }
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
+            -buffer_name input_buffer]
+        set_dont_touch $buffer
+        lappend input_buffers $buffer
+        puts "scan stitch: buffer on input [$bterm getName]"
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+        if {[string match BUF* [[$driver getMaster] getName]]} {
+            set_dont_touch [get_cells [$driver getName]]
+            continue
+        }
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
+            -buffer_name output_buffer]
+        set_dont_touch $buffer
+        puts "scan stitch: buffer on output [$bterm getName]"
     }
-    if {!$bare} continue
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
-        -buffer_name input_buffer]
-    set_dont_touch $buffer
-    lappend input_buffers $buffer
-    puts "scan stitch: buffer on input [$bterm getName]"
 }
 
 # Where hundreds of inputs share an edge, their buffers pile up against it and leave the wires no

@@ -25,6 +25,8 @@ tlb_top.SIGNAL_WIRE_LAYER = M6
 # SCAN
 # The top's own chains: 0 to 6 on clk, 7 on pclk. Chains 8 to 18 run through the partitions.
 tlb_top.SCAN_DOMAINS = clk 0 6 pclk 7 7
+# Eight clock gates feed nine tenths of the top's flops: chains follow one gate's flops at a time.
+tlb_top.SCAN_ORDER = gate
 
 # EARLY SIGN-OFF
 # The partitions have no views in sign-off's eyes yet, so the early check reads the netlist.
