@@ -6,12 +6,15 @@ set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
 # Rails and M5 straps feed the top's own cells; the M8 and M9 mesh spans the die. M8 straps of each
-# net stand 10 um apart, so that a bank's M5 straps are fed at least every 10 um.
+# net stand 10 um apart, so that a bank's M5 straps are fed at least every 10 um. Their via stacks
+# down to a bank's M5 block M6 across the strap's width every 2.88 um, and M6 carries the buses over
+# the banks: at 1.6 um the straps took a third of M6 there and global routing overflowed, so they
+# are 0.544 um wide.
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 1.44
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 0.544 -spacing 4.456 -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

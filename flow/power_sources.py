@@ -82,12 +82,21 @@ def crossing_points(top_stripes, origin, block_die, block_stripes, top_layer, bl
     ox, oy = origin
     points = {net: [] for net in NETS}
     for net in NETS:
-        for x, low, high in vertical(top_stripes[net], top_layer):
-            if not (ox + block_die[0] <= x <= ox + block_die[2]):
-                continue
-            for y, left, right in horizontal(block_stripes[net], block_layer):
-                if low <= y + oy <= high and left <= x - ox <= right:
-                    points[net].append((x - ox, y))
+        top_vertical = vertical(top_stripes[net], top_layer)
+        if top_vertical:
+            for x, low, high in top_vertical:
+                if not (ox + block_die[0] <= x <= ox + block_die[2]):
+                    continue
+                for y, left, right in horizontal(block_stripes[net], block_layer):
+                    if low <= y + oy <= high and left <= x - ox <= right:
+                        points[net].append((x - ox, y))
+        else:
+            for y, left, right in horizontal(top_stripes[net], top_layer):
+                if not (oy + block_die[1] <= y <= oy + block_die[3]):
+                    continue
+                for x, low, high in vertical(block_stripes[net], block_layer):
+                    if low <= y - oy <= high and left <= x + ox <= right:
+                        points[net].append((x, y - oy))
         if not points[net]:
             sys.exit("power_sources: no %s crossing of %s over %s" % (net, top_layer, block_layer))
     return points
@@ -108,8 +117,10 @@ def write_sources(path, comment, layer, points):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("top_def")
+    parser.add_argument("bank_def")
     parser.add_argument("response_def")
     parser.add_argument("top_out")
+    parser.add_argument("bank_out")
     parser.add_argument("response_out")
     args = parser.parse_args()
 
@@ -119,6 +130,15 @@ def main():
                   "M9", points)
     for net in NETS:
         print("power_sources: tlb_top %s, %d bumps, %d points" % (net, bumps[net], len(points[net])))
+
+    # The four banks stand at one height, so the M8 rows cross each bank's straps alike.
+    if "u_bank0" not in origins:
+        sys.exit("power_sources: u_bank0 is not placed in %s" % args.top_def)
+    block_die, _, block_stripes = read_def(args.bank_def)
+    points = crossing_points(top_stripes, origins["u_bank0"], block_die, block_stripes, "M8", "M5")
+    write_sources(args.bank_out, "the top's M8 rows cross the bank's M5 straps", "M5", points)
+    for net in NETS:
+        print("power_sources: tlb_bank %s, %d points" % (net, len(points[net])))
 
     if "u_resp" not in origins:
         sys.exit("power_sources: u_resp is not placed in %s" % args.top_def)
