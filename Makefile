@@ -1,6 +1,7 @@
 include tools/flow.mk
 include tools/sim.mk
 include flow/tlb_bank.mk flow/tlb_resp.mk flow/tlb_top.mk
+include flow/levels.mk flow/targets.mk
 
 LEVELS = tlb_bank tlb_resp tlb_top
 BUILD = build
@@ -68,6 +69,7 @@ scan-$(1): place-$(1)
 	$$(call stage,$(1),scan,$(BUILD)/$(1)/3_place.odb $$(SCAN_SCRIPTS) constraints/$(1).sdc,\
 		env $$(call level_env,$(1)) $$(if $$($(1).SCAN_DOMAINS),SCAN_DOMAINS="$$($(1).SCAN_DOMAINS)") \
 		$$(if $$($(1).INPUT_BUFFER_PADDING),INPUT_BUFFER_PADDING=$$($(1).INPUT_BUFFER_PADDING)) \
+		$$(if $$($(1).SCAN_ORDER),SCAN_ORDER=$$($(1).SCAN_ORDER)) \
 		$$(PNR_RUN) flow/scan_stitch.tcl)
 
 cts-$(1): scan-$(1)
@@ -103,9 +105,11 @@ routed-image-$(1): final-$(1)
 		env $$(call level_env,$(1)) IMAGE_DEF=$(BUILD)/$(1)/6_final.def IMAGE_FILE=doc/images/$(1)_routed.png IMAGE_WIRES=1 \
 		$$(VIEWER_RUN) flow/image.tcl)
 
-# The whole sign-off of a routed level; its figures go to runs/signoff.csv.
+# The whole sign-off of a routed level; its figures go to runs/signoff.csv. Its job count is its
+# own, so that the layout stages keep their thread count and repeat exactly.
+SIGNOFF_JOBS ?= 4
 signoff-$(1): gds-$(1)
-	signoff run signoff/$(1).toml -j $(THREADS) --record --out $(BUILD)/signoff/$(1)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(1)
 
 image-$(1): place-$(1)
 	$$(call stage,$(1),image,$(BUILD)/$(1)/3_place.def flow/image.tcl,\
@@ -168,10 +172,11 @@ ci-signoff-$(1):
 endef
 
 # SUPPLY FEED POINTS
-# The top's bumps, and the points where its straps land on the response, for the sign-off IR runs.
-power-sources: floorplan-tlb_top floorplan-tlb_resp
-	python3 flow/power_sources.py $(BUILD)/tlb_top/2_floorplan.def $(BUILD)/tlb_resp/2_floorplan.def \
-		signoff/tlb_top_power.toml signoff/tlb_resp_power.toml
+# The top's bumps, and the points where its straps land on the partitions, for the sign-off IR runs.
+power-sources: floorplan-tlb_top floorplan-tlb_bank floorplan-tlb_resp
+	python3 flow/power_sources.py $(BUILD)/tlb_top/2_floorplan.def $(BUILD)/tlb_bank/2_floorplan.def \
+		$(BUILD)/tlb_resp/2_floorplan.def signoff/tlb_top_power.toml signoff/tlb_bank_power.toml \
+		signoff/tlb_resp_power.toml
 
 # CONTINUOUS INTEGRATION
 # The sign-off checks of the three levels run in the background while the flow steps run; every

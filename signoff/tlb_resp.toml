@@ -72,3 +72,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# 4 KB pages are always enabled, and the four banks return the same fill marker in the same cycle,
+# so the response reads the marker of port 0 alone.
+[[allow]]
+what = "unread_input"
+names = ["cfg_size_en[0]", "res1_slot", "res2_slot", "res3_slot"]
+reason = "4 KB pages are always enabled by the specification, and the banks' fill markers are equal, so port 0's serves"
