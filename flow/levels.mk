@@ -1,0 +1,92 @@
+# CHECKS ACROSS LEVELS
+# Sign-off times and feeds each level alone, against its partitions' views. These targets read the
+# levels' final netlists and sign-off outputs together. Variables are expanded in the recipes, so
+# this file may be included before BUILD and level_env are set.
+FLAT_LEVELS = tlb_bank tlb_resp tlb_top
+FLAT_MODES = func shift
+FLAT_CORNERS = SS FF
+
+levels_default_goal := $(.DEFAULT_GOAL)
+
+.PHONY: flat-timing flat-timing-checks ir-sum ir-sum-checks $(FLAT_LEVELS:%=flat-timing-%)
+
+# FLAT TIMING
+# One session for each mode and corner, with the partitions' netlists and parasitics under their
+# instances. Every session runs to its end, and a line for each says what it found.
+define flat_rules
+flat-timing-$(1):
+	@mkdir -p $$(BUILD)/flat/$(1); \
+	failed=0; \
+	for mode in $$(FLAT_MODES); do \
+		for corner in $$(FLAT_CORNERS); do \
+			log=$$(BUILD)/flat/$(1)/$$$${mode}_$$$${corner}.log; \
+			env $$(call level_env,$(1)) PARTITIONS="$$($(1).PARTITIONS)" SIGNOFF_MODE=$$$$mode CORNER=$$$$corner \
+				$$(PNR_RUN) flow/flat_timing.tcl > $$$$log 2>&1 || failed=$$$$((failed + 1)); \
+			grep -E '^(flat|fault|Error)' $$$$log || tail -5 $$$$log; \
+		done; \
+	done; \
+	echo "flat-timing-$(1): $$$$failed of $$(words $$(foreach mode,$$(FLAT_MODES),$$(FLAT_CORNERS))) sessions failed, reports in $$(BUILD)/flat/$(1)"; \
+	test $$$$failed -eq 0
+endef
+
+$(foreach level,$(FLAT_LEVELS),$(eval $(call flat_rules,$(level))))
+
+flat-timing: flat-timing-tlb_top
+
+# Each bad input must make the script fail for its own reason: a clock tightened to 700 ps, a
+# partition's or the level's parasitics left out, the clocks deleted, which leaves no arrival to
+# report, and a build folder without the netlist. They run on the bank, which is routed and signed
+# off.
+FLAT_SELFTESTS = period:setup_slack no_spef:no_parasitics no_clock:has_a_clock_arrival missing:is_missing
+
+flat-timing-checks:
+	@mkdir -p $(BUILD)/flat/selftest/empty; \
+	passed=0; failed=0; \
+	for entry in $(FLAT_SELFTESTS); do \
+		test=$${entry%%:*}; expected=$$(echo $${entry#*:} | tr _ ' '); \
+		log=$(BUILD)/flat/selftest/$$test.log; \
+		build_dir=$(BUILD)/tlb_bank; selftest=$$test; \
+		if [ $$test = missing ]; then build_dir=$(BUILD)/flat/selftest/empty; selftest=; fi; \
+		if env $(call level_env,tlb_bank) BUILD_DIR=$$build_dir SIGNOFF_MODE=func CORNER=SS FLAT_SELFTEST=$$selftest \
+			$(PNR_RUN) flow/flat_timing.tcl > $$log 2>&1; then \
+			echo "selftest $$test: passed, but must fail"; failed=$$((failed + 1)); \
+		elif grep -q "$$expected" $$log; then \
+			echo "selftest $$test: failed as expected: $$(grep -m1 "$$expected" $$log)"; passed=$$((passed + 1)); \
+		else \
+			echo "selftest $$test: failed without '$$expected'"; tail -5 $$log; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# IR DROP ACROSS LEVELS
+# A partition's drop adds to the top's at each rail, so the worse partition and the top share 3%.
+ir-sum:
+	python3 flow/ir_sum.py $(BUILD)/signoff
+
+# The passing case must pass, and each bad one fail with its own message.
+IR_SELFTESTS = ir_pass:PASS ir_over:over_the_limit ir_malformed:cannot_read ir_missing:is_missing
+
+ir-sum-checks:
+	@mkdir -p $(BUILD)/ir_sum; \
+	passed=0; failed=0; \
+	for entry in $(IR_SELFTESTS); do \
+		case=$${entry%%:*}; expected=$$(echo $${entry#*:} | tr _ ' '); \
+		python3 flow/ir_sum.py tests/cases/$$case > $(BUILD)/ir_sum/$$case.log 2>&1; status=$$?; \
+		if [ $$case = ir_pass ] && [ $$status -ne 0 ]; then \
+			echo "selftest $$case: failed, but must pass"; failed=$$((failed + 1)); \
+		elif [ $$case != ir_pass ] && [ $$status -eq 0 ]; then \
+			echo "selftest $$case: passed, but must fail"; failed=$$((failed + 1)); \
+		elif grep -q "$$expected" $(BUILD)/ir_sum/$$case.log; then \
+			echo "selftest $$case: exit $$status: $$(grep -m1 "$$expected" $(BUILD)/ir_sum/$$case.log)"; \
+			passed=$$((passed + 1)); \
+		else \
+			echo "selftest $$case: exit $$status without '$$expected'"; tail -5 $(BUILD)/ir_sum/$$case.log; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Including this file leaves make's default goal as it was.
+.DEFAULT_GOAL := $(levels_default_goal)
