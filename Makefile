@@ -45,6 +45,10 @@ SCAN_SCRIPTS = flow/common.tcl flow/checks.tcl flow/scan_stitch.tcl flow/report.
 CTS_SCRIPTS = flow/corners.tcl flow/checks.tcl flow/cts.tcl flow/report.tcl flow/report_corners.tcl
 ROUTE_SCRIPTS = flow/corners.tcl flow/checks.tcl flow/report.tcl flow/report_corners.tcl
 
+# A sign-off run's job count is its own, so that the layout stages keep their thread count and
+# repeat exactly.
+SIGNOFF_JOBS ?= 4
+
 # Partition views come from the final database, or with ABSTRACT_STAGE=place from the placed one.
 ABSTRACT_STAGE ?= final
 ABSTRACT_DB = $(if $(filter place,$(ABSTRACT_STAGE)),3_place.odb,6_final.odb)
@@ -61,7 +65,8 @@ floorplan-$(1): synth-$(1) $$($(1).PARTITIONS:%=abstract-%)
 		env $$(call level_env,$(1)) $$(PNR_RUN) flow/floorplan.tcl)
 
 place-$(1): floorplan-$(1)
-	$$(call stage,$(1),place,$(BUILD)/$(1)/2_floorplan.odb $$(PLACE_SCRIPTS) constraints/$(1).sdc $$($(1).EXTRA_LIBS),\
+	$$(call stage,$(1),place,$(BUILD)/$(1)/2_floorplan.odb $$(PLACE_SCRIPTS) $$(wildcard flow/place_$(1).tcl) \
+		constraints/$(1).sdc $$($(1).EXTRA_LIBS),\
 		env $$(call level_env,$(1)) $$(PNR_RUN) flow/place.tcl)
 
 # SCAN, CLOCK TREE AND ROUTING
@@ -74,11 +79,15 @@ scan-$(1): place-$(1)
 
 cts-$(1): scan-$(1)
 	$$(call stage,$(1),cts,$(BUILD)/$(1)/3_scan.odb $$(CTS_SCRIPTS) constraints/$(1).sdc,\
-		env $$(call level_env,$(1)) $$(PNR_RUN) flow/cts.tcl)
+		env $$(call level_env,$(1)) $$(if $$($(1).HOLD_CELLS),HOLD_CELLS="$$($(1).HOLD_CELLS)") \
+		$$(if $$($(1).CLOCK_DELAYS),CLOCK_DELAYS="$$($(1).CLOCK_DELAYS)") $$(PNR_RUN) flow/cts.tcl)
 
 grt-$(1): cts-$(1)
-	$$(call stage,$(1),grt,$(BUILD)/$(1)/4_cts.odb $$(ROUTE_SCRIPTS) flow/global_route.tcl constraints/$(1).sdc,\
+	$$(call stage,$(1),grt,$(BUILD)/$(1)/4_cts.odb $$(ROUTE_SCRIPTS) flow/global_route.tcl $$($(1).GRT_HOOK) \
+		constraints/$(1).sdc,\
 		env $$(call level_env,$(1)) $$(if $$($(1).LAYER_ADJUSTMENTS),LAYER_ADJUSTMENTS="$$($(1).LAYER_ADJUSTMENTS)") \
+		$$(if $$($(1).GRT_HOOK),GRT_HOOK=$$($(1).GRT_HOOK)) $$(if $$($(1).HOLD_CELLS),HOLD_CELLS="$$($(1).HOLD_CELLS)") \
+		$$(if $$($(1).OVERFLOW_ALLOWANCE),OVERFLOW_ALLOWANCE=$$($(1).OVERFLOW_ALLOWANCE)) \
 		$$(PNR_RUN) flow/global_route.tcl)
 
 route-$(1): grt-$(1)
@@ -88,7 +97,8 @@ route-$(1): grt-$(1)
 # A routed level that misses timing is repaired in one scripted round.
 eco-$(1): route-$(1)
 	$$(call stage,$(1),eco,$(BUILD)/$(1)/5_2_route.odb $$(ROUTE_SCRIPTS) flow/eco.tcl constraints/$(1).sdc,\
-		env $$(call level_env,$(1)) $$(PNR_RUN) flow/eco.tcl)
+		env $$(call level_env,$(1)) $$(if $$($(1).HOLD_CELLS),HOLD_CELLS="$$($(1).HOLD_CELLS)") \
+		$$(PNR_RUN) flow/eco.tcl)
 
 final-$(1): eco-$(1)
 	$$(call stage,$(1),final,$(BUILD)/$(1)/5_3_eco.odb $$(ROUTE_SCRIPTS) flow/final.tcl flow/final_report.tcl \
@@ -97,17 +107,16 @@ final-$(1): eco-$(1)
 		for mode in func shift; do env $$(call level_env,$(1)) SIGNOFF_MODE=$$$$mode $$(PNR_RUN) flow/final_report.tcl || exit 1; done)
 
 gds-$(1): final-$(1)
-	$$(call stage,$(1),gds,$(BUILD)/$(1)/6_final.def flow/gds.py,\
-		python3 flow/gds.py $(BUILD)/$(1)/6_final.def $(1) $(BUILD)/$(1)/6_final.gds $$(PLATFORM_DIR) $$($(1).EXTRA_LEFS))
+	$$(call stage,$(1),gds,$(BUILD)/$(1)/6_final.def flow/gds.py $$($(1).PARTITIONS:%=$(BUILD)/%/6_final.gds),\
+		python3 flow/gds.py $(BUILD)/$(1)/6_final.def $(1) $(BUILD)/$(1)/6_final.gds $$(PLATFORM_DIR) $$($(1).EXTRA_LEFS) \
+		$$($(1).PARTITIONS:%=$(BUILD)/%/6_final.gds))
 
 routed-image-$(1): final-$(1)
 	$$(call stage,$(1),routed_image,$(BUILD)/$(1)/6_final.def flow/image.tcl,\
 		env $$(call level_env,$(1)) IMAGE_DEF=$(BUILD)/$(1)/6_final.def IMAGE_FILE=doc/images/$(1)_routed.png IMAGE_WIRES=1 \
 		$$(VIEWER_RUN) flow/image.tcl)
 
-# The whole sign-off of a routed level; its figures go to runs/signoff.csv. Its job count is its
-# own, so that the layout stages keep their thread count and repeat exactly.
-SIGNOFF_JOBS ?= 4
+# The whole sign-off of a routed level; its figures go to runs/signoff.csv.
 signoff-$(1): gds-$(1)
 	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(1)
 

@@ -136,16 +136,34 @@ proc check_constrained {report} {
 # ROUTING OVERFLOW
 # The global router may end with a few edges over capacity and go on. Its congestion report lists
 # each such edge, and is written only where there is one.
+# OVERFLOW_ALLOWANCE lets a level pass with that many tracks over the room held back for detailed
+# routing, summed over the report's edges; every other overflow fails.
 proc check_overflow {report} {
     if {![file exists $report]} {
         puts "check: no routing overflow"
         return
     }
     set channel [open $report]
-    set edges [regexp -all -line {^violation type:} [read $channel]]
+    set text [read $channel]
     close $channel
-    if {$edges} {
-        error "check failed: global routing overflows on $edges gcell edges, see $report"
+    set edges [regexp -all -line {^violation type:} $text]
+    set tracks 0
+    foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+        incr tracks [expr {max(1, $usage - $capacity)}]
+    }
+    if {$edges != [llength [regexp -all -inline {capacity:\d+ usage:\d+} $text]]} {
+        error "check failed: $report has $edges edges but not as many capacity figures"
+    }
+    set allowance 0
+    if {[info exists ::env(OVERFLOW_ALLOWANCE)] && $::env(OVERFLOW_ALLOWANCE) ne ""} {
+        set allowance $::env(OVERFLOW_ALLOWANCE)
+    }
+    if {$tracks > $allowance} {
+        error "check failed: global routing overflows by $tracks tracks on $edges gcell edges, see $report"
+    }
+    if {$tracks} {
+        puts "check: $tracks tracks over the held-back room on $edges gcell edges, within the level's allowance of $allowance"
+        return
     }
     puts "check: no routing overflow"
 }

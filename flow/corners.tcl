@@ -20,3 +20,9 @@ foreach {scene corner} {slow SS fast FF} {
 }
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
+
+# HOLD_CELLS frees the delay cells that the fractional-drive ban covers, so that hold repair needs
+# fewer cells where it pads thousands of paths.
+if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
+    unset_dont_use $::env(HOLD_CELLS)
+}

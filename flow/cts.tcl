@@ -112,6 +112,17 @@ foreach pin $sram_pins {
     puts "clock tree: [[$iterm getInst] getName] beside [$leaf_driver getName],\
         [format %.1f [ord::dbu_to_microns $distance]] um away"
 }
+# CLOCK DELAYS
+# CLOCK_DELAYS pairs a clock pin with a delay cell put in front of it, so that the registers behind
+# it are clocked a little later than the tree balances them.
+if {[info exists ::env(CLOCK_DELAYS)] && $::env(CLOCK_DELAYS) ne ""} {
+    foreach {pin cell} $::env(CLOCK_DELAYS) {
+        set name [string map {/ _} $pin]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name clkdelay_$name \
+            -net_name clkdelay_$name
+        puts "clock tree: $cell in front of $pin"
+    }
+}
 detailed_placement
 check_placement -verbose
 

@@ -10,7 +10,7 @@ ALLOWED_EMPTY = re.compile(r"fakeram.*")
 
 def main():
     if len(sys.argv) < 5:
-        sys.exit("usage: gds.py FINAL.def TOP OUT.gds PLATFORM_DIR [EXTRA.lef ...]")
+        sys.exit("usage: gds.py FINAL.def TOP OUT.gds PLATFORM_DIR [EXTRA.lef ...] [PARTITION.gds ...]")
     def_file, top_name, out_file, platform = sys.argv[1:5]
     platform = Path(platform).resolve()
 
@@ -22,7 +22,8 @@ def main():
     lefs = [platform / "lef" / name for name in (
         "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
         "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_32x46.lef")]
-    lefs += [Path(lef).resolve() for lef in sys.argv[5:]]
+    lefs += [Path(name).resolve() for name in sys.argv[5:] if name.endswith(".lef")]
+    partitions = [Path(name).resolve() for name in sys.argv[5:] if name.endswith(".gds")]
     options.lefdef_config.lef_files = [str(lef) for lef in lefs]
     options.lefdef_config.read_lef_with_def = False
 
@@ -39,6 +40,13 @@ def main():
             cell.clear()
     for gds in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds"):
         layout.read(str(platform / "gds" / gds))
+
+    # A partition's own GDS takes the place of its abstract, and its copies of the kit's cells
+    # replace theirs, which are the same.
+    partition_options = db.LoadLayoutOptions()
+    partition_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    for gds in partitions:
+        layout.read(str(gds), partition_options)
 
     merged = db.Layout()
     merged.dbu = layout.dbu

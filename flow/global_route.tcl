@@ -25,6 +25,9 @@ global_route -congestion_report_file $build/reports/grt_congestion.rpt -verbose
 check_overflow $build/reports/grt_congestion.rpt
 
 # REPAIR
+if {[info exists ::env(GRT_HOOK)] && $::env(GRT_HOOK) ne ""} {
+    source $::env(GRT_HOOK)
+}
 set hold_margin 15
 if {[info exists ::env(HOLD_MARGIN)] && $::env(HOLD_MARGIN) ne ""} {
     set hold_margin $::env(HOLD_MARGIN)

@@ -24,9 +24,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # PARTITIONS
 # The mesh lands on the banks' M5 straps. The response's M6 straps run parallel to the M8 rows, so
 # M7 straps over it cross both.
-define_pdn_grid -name banks -macro -cells tlb_bank -halo {0 0 0 0}
+# The core grid's M5 straps stop 0.54 um, the placement halo, short of the partitions' north edge, where their clock, reset
+# and scan pins lie on M5: ending on the edge, the straps shorted to them.
+define_pdn_grid -name banks -macro -cells tlb_bank -halo {0 0 0 0.54}
 add_pdn_connect -grid banks -layers {M5 M8}
-define_pdn_grid -name response -macro -cells tlb_resp -halo {0 0 0 0}
+define_pdn_grid -name response -macro -cells tlb_resp -halo {0 0 0 0.54}
 add_pdn_stripe -grid response -layer M7 -width 0.288 -spacing 0.096 -pitch 2.88 -offset 1.28
 add_pdn_connect -grid response -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid response -layers {M7 M8}

@@ -6,7 +6,8 @@ import sys
 
 # Per level: (patterns, edge, stretch). On the west and east edges, "south" and "north" are the
 # bands below and above PIN_BANDS (lower and upper y in um) and "between" lies within it; on the
-# north edge "middle" is a stretch of MIDDLE_WIDTH at the centre and "west" the western third.
+# north edge "middle" is a stretch of MIDDLE_WIDTH at the centre. The top's north pins take the
+# whole edge: in its western third the APB and scan wires ran over the held-back routing room.
 # The banks' result and fill pins and the response's meet in the same bands, so that the top's
 # buses run straight over the banks.
 PLANS = {
@@ -27,7 +28,7 @@ PLANS = {
     "tlb_top": [
         (["req_*"], "left", "all"),
         (["rsp_*", "miss_*", "fill_*"], "right", "all"),
-        (["clk", "pclk", "rst_n", "preset_n", "apb_*", "scan_*"], "top", "west"),
+        (["clk", "pclk", "rst_n", "preset_n", "apb_*", "scan_*"], "top", "all"),
     ],
 }
 
@@ -74,8 +75,6 @@ def stretch(edge, part, die, span):
     elif part == "middle":
         centre = (low + high) / 2
         low, high = centre - MIDDLE_WIDTH / 2, centre + MIDDLE_WIDTH / 2
-    elif part == "west":
-        high = low + (high - low) / 3
     return low + EDGE_CLEARANCE, high - EDGE_CLEARANCE
 
 

@@ -24,6 +24,22 @@ set_opt_config -close_reachable 1
 # cell for every flop that stitching then removes.
 set_dont_touch [get_nets scan_tie_low]
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+if {[file exists flow/place_$design.tcl]} {
+    source flow/place_$design.tcl
+}
+
+# FENCES
+# The station fences have served global placement. Repair and legalizing keep new cells out of a
+# fence that doesn't hold them, and put a station's repeaters in the next free channel, so the
+# fences go now. The stations' cells stay where global placement left them.
+foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] { $group removeInst $inst }
+        odb::dbGroup_destroy $group
+    }
+    puts "placement: fence [$region getName] removed"
+    odb::dbRegion_destroy $region
+}
 
 # REPAIR
 estimate_parasitics -placement

@@ -19,7 +19,7 @@ tlb_top.EXTRA_LIBS = $(BUILD)/tlb_bank/tlb_bank_SS.lib $(BUILD)/tlb_resp/tlb_res
 
 # PLACEMENT
 # The top's long buses run over the banks on M6 and M7, so its wires are estimated as M6.
-tlb_top.PLACE_DENSITY = 0.60
+tlb_top.PLACE_DENSITY = 0.55
 tlb_top.SIGNAL_WIRE_LAYER = M6
 
 # SCAN
@@ -27,6 +27,32 @@ tlb_top.SIGNAL_WIRE_LAYER = M6
 tlb_top.SCAN_DOMAINS = clk 0 6 pclk 7 7
 # Eight clock gates feed nine tenths of the top's flops: chains follow one gate's flops at a time.
 tlb_top.SCAN_ORDER = gate
+
+# CLOCK TREE
+# The response's 1,607 outputs reach the east ports as its registers are balanced to the top's, so
+# all sit a few ps over their hold bound. At the partitions' margin of 15 ps over the 8 ps
+# uncertainty, hold repair put 2,250 buffers into the 2.16 um east strip and global routing
+# overflowed there; the top keeps 5 ps.
+tlb_top.HOLD_MARGIN = 5
+# The response's outputs still sat within 5 ps of their hold bound at FF after global routing, and
+# their hold buffers filled the east strip. A buffer before its clock pin clocks it about 15 ps later
+# at SS and 10 at FF; a delay cell there (HB2xp67) took 90 ps at SS, and its miss outputs missed.
+tlb_top.CLOCK_DELAYS = u_resp/clk BUFx4_ASAP7_75t_L
+# Eight thousand paths at the west inputs and on scan links between clock branches need padding.
+tlb_top.HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# ROUTING
+# The buses cross the banks straight on M6, which needs little of the room that detailed routing
+# keeps back elsewhere. The 139 tracks still over in the front end and the north band, on M2, M4 and
+# M6, were over the held-back room only, with free tracks on every edge.
+tlb_top.LAYER_ADJUSTMENTS = M2 0.10 M3 0.15 M4 0.10 M5 0.15 M6 0.10 M7 0.15
+# The last few tracks over the held-back room moved about the front end from run to run, at
+# densities of 0.55 and 0.50 alike, before and after repair, and each such edge still had free
+# tracks. Detailed routing judges them.
+tlb_top.OVERFLOW_ALLOWANCE = 10
+
+# The repair after the first global route leaves the buses over the banks unbuffered (see the hook).
+tlb_top.GRT_HOOK = tools/grt_top.tcl
 
 # EARLY SIGN-OFF
 # The partitions have no views in sign-off's eyes yet, so the early check reads the netlist.
