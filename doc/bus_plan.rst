@@ -161,7 +161,7 @@ centre north            16.0 um at the middle of the edge
    * - APB
      - the north edge to configuration
      - 81
-     - | top north edge (western third), ``apb_*`` on M5 or M7
+     - | top north edge, ``apb_*`` on M5 or M7
      - none
      - north band, on M5 and M7
      - port
@@ -170,7 +170,7 @@ centre north            16.0 um at the middle of the edge
      - 4 ports, 2 at each bank, 3 at the response
      - | banks 0-3 north centre, ``clk``, ``rst_n`` on M5
        | response north centre, ``clk``, ``rst_n``, ``rst_n_async`` on M5
-       | top north edge (western third), ``clk``, ``pclk``, ``rst_n``, ``preset_n`` on M5 or M7
+       | top north edge, ``clk``, ``pclk``, ``rst_n``, ``preset_n`` on M5 or M7
      - none
      - north band, on M5 and M7
      - -
@@ -179,7 +179,7 @@ centre north            16.0 um at the middle of the edge
      - 39 ports, 5 at each bank, 7 at the response
      - | banks 0-3 north centre, ``scan_*`` on M5
        | response north centre, ``scan_*`` on M5
-       | top north edge (western third), ``scan_*`` on M5 or M7
+       | top north edge, ``scan_*`` on M5 or M7
      - none
      - north band, on M5 and M7
      - -
@@ -246,8 +246,9 @@ Edges
 The results (1,480 bits), the miss requests (45) and the fills (82) leave the response's east edge
 and cross only the 2.16 um east strip to the top's east ports. The lane requests enter the front end
 at the west edge. APB, the clocks, the
-resets and the 19 scan chains use the western third of the north edge and run in the north band on
-M5 and M7. Each partition takes its clock, reset and scan pins in a 16 um stretch at the middle of
+resets and the 19 scan chains take the whole north edge and run in the north band on M5 and M7. In
+the western third alone, as first planned, their wires ran over the room that global routing holds
+back. Each partition takes its clock, reset and scan pins in a 16 um stretch at the middle of
 its north edge.
 
 Checking

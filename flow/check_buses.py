@@ -14,7 +14,6 @@ from check_floorplan import BUFFERS, INVERTERS, NON_SCAN_FLOPS, SCAN_FLOPS, KEPT
 # and the response keeps the banks' bands so that buses run straight across.
 BANDS = {"lower": (0.0, 17.705), "middle": (17.705, 107.305), "upper": (107.305, 125.01), "all": (0.0, 125.01)}
 NORTH_CENTRE_UM = 16.0          # stretch of a partition's north edge for clock, reset and scan
-TOP_NORTH_SHARE = 1.0 / 3.0     # the top's north ports lie in the western third
 BANKS = ["u_bank0", "u_bank1", "u_bank2", "u_bank3"]
 NAMES = {"u_bank0": "bank 0", "u_bank1": "bank 1", "u_bank2": "bank 2", "u_bank3": "bank 3", "u_resp": "response"}
 TIES = re.compile(r"^TIE(HI|LO)x")
@@ -122,10 +121,9 @@ def pins_text(bus):
             where += ", %s band" % item["band"]
         parts.append("%s, %s on %s" % (where, names_text(item["patterns"]), " or ".join(item["layers"])))
     if bus["ports"]:
-        stretch = " (western third)" if bus["ports"]["edge"] == "north" else ""
-        parts.append("top %s edge%s, %s on %s" % (bus["ports"]["edge"], stretch,
-                                                 names_text(bus["ports"]["patterns"]),
-                                                 " or ".join(bus["ports"]["layers"])))
+        parts.append("top %s edge, %s on %s" % (bus["ports"]["edge"],
+                                              names_text(bus["ports"]["patterns"]),
+                                              " or ".join(bus["ports"]["layers"])))
     return parts
 
 
@@ -541,8 +539,6 @@ def port_fault(layer, place, plan, die, units):
     edge = {"west": x - die[0] < 0.5, "east": die[2] - x < 0.5, "north": die[3] - y < 0.5}[plan["edge"]]
     if not edge:
         return "lies off the %s edge at (%.3f, %.3f)" % (plan["edge"], x, y)
-    if plan["edge"] == "north" and x > die[0] + (die[2] - die[0]) * TOP_NORTH_SHARE:
-        return "lies at x %.3f, east of the western third" % x
     return None
 
 
