@@ -89,7 +89,7 @@ Port                         Dir   Meaning
 ``preset_n``                 in    APB reset, active low, asynchronous assertion.
 ``apb_paddr[11:0]``          in    Byte address. Bits 1:0 are ignored.
 ``apb_psel``                 in    APB select.
-``apb_penable``              in    APB access phase.
+``apb_penable``              in    APB access phase; not read, since an access starts on ``apb_psel``.
 ``apb_pwrite``               in    Write access.
 ``apb_pwdata[31:0]``         in    Write data.
 ``apb_prdata[31:0]``         out   Read data, valid while ``apb_pready`` is 1 on a read.

@@ -287,6 +287,13 @@ a typical view only, so its paths carry a 10% derate and every figure that rests
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1.
 Clock gates are ``ICG`` cells behind ``tlb_clock_gate``, with their test enable on ``scan_en``.
 
+Clock trees. Each partition builds its own tree, and its timing views carry the insertion delay to its
+registers (about 200 ps at SS). The top's tree takes the partitions' clock pins as sinks with that
+delay, so they are fed about 220 ps before the top's registers, and the registers of every level
+meet at one mean arrival. The response is clocked one buffer later than that, so that its outputs,
+which reach the east ports through no logic, keep their hold without padding in the 2.2 um east strip.
+The SRAMs are taken off the bank's tree and hung on its register tree, each by a buffer of its own.
+
 Scan
 ----
 
@@ -294,16 +301,27 @@ Every flop is a scan flop but the first two of each reset synchronizer and the A
 clear asynchronously and have no scan twin in ASAP7. Each level has its own chains, declared as ports, of at most about 1,500
 flops each, and no chain mixes clock domains. The flow and the partitions' timing views leave
 ``scan_en`` free, because a clock gate whose test enable is held at 1 passes no clock edge in the timer.
-The first and last flop of each partition chain sit on an ungated clock branch.
+The first and last flop of each partition chain sit on an ungated clock branch, and no chain ends on a
+synchronizer's first stage. Chains are stitched by location after a first placement. At the top,
+chains 0 to 6 take the clk flops and chain 7 the pclk flops, the flops behind each clock gate follow
+one another, and chains 8 to 18 run through the partitions. The top's clk chains hold 1,574 to 1,576
+flops each, about 5% over the 1,500, since the top's ports give it seven chains for 11,000 flops.
 
 Floorplan
 ---------
 
 The die is 353.9 x 131.0 um (2.7:1), long west to east. From west to east: the front end (73.8 um), a
 channel, bank 0, a channel, bank 1, a channel, bank 2, a channel, bank 3, a channel, the response
-(44.7 um) and a 2.2 um strip for the east pins. Channels are 8.1 um wide. A north band of 5.9 um
-carries the clock spine, resets, scan and APB. The top places cells only in the front end, the north
-band and the channels, and keeps two rows (0.54 um) clear around each partition.
+(44.7 um) and a 2.2 um strip for the east pins. Channels are 8.1 um wide, and each partition starts
+on the M5 track grid (48 nm), so that its north pins on M5 lie on the top's tracks; the channels come
+to 8.09 and 8.12 um. A north band of 5.9 um carries the clock spine, resets, scan and APB, whose pins
+take the whole north edge. The top places cells only in the front end, the north band and the
+channels, and keeps two rows (0.54 um) clear around each partition.
+
+Each station's flops, and the inverters that feed them alone, are fenced into their channel for
+global placement. After it, each cell that feeds only a station flop or a partition pin is moved onto
+that flop or beside that pin, and the fences are removed, so that repair and the clock tree can place
+their cells next to the stations.
 
 - Bank, 48.2 x 125.0 um (1:2.6): the tag column (``WAYS`` macros) along the west edge and the data
   column along the east edge, pins facing the centre, where the hash, the valid and ASID arrays, the
@@ -406,3 +424,14 @@ Each SRAM counts 0.5 mW. The top is fed at bump points on M9, and each partition
 the points where the top's grid lands on its pins, so the drop along its top straps is counted. Over
 the banks the M8 rows are at most 10 um apart: a tag column draws about 5.7 mA over 90 um, which loses
 about 1.5 mV along M5 between rows 10 um apart, against 0.9% between rows 20 um apart.
+
+The M8 rows are 0.544 um wide. Their via stacks down to a bank's M5 straps cross M6, which carries the
+buses over the banks, every 2.88 um; rows of 1.6 um took a third of M6 there, rows of 0.544 um a
+ninth. The response's M6 straps run parallel to the M8 rows, so the top lays M7 straps (0.288 um,
+2.88 um apart) over the response, which cross both.
+
+Bumps. The supply bumps stand on a 40 um array, VDD and VSS alternating as on a chessboard, 27 in all
+over the die, each a 16 um pad whose vias land on the M9 straps of its net beneath it. The sign-off
+IR run of the top is fed at those landing points, and the partitions' runs at the crossings of the
+top's M8 rows with a bank's M5 straps and of the top's M7 straps with the response's M6 straps.
+``make power-sources`` writes all three from the floorplans.

@@ -84,6 +84,34 @@ unknown, drives only the valid, select and ready inputs, and fails if ``req_read
 after reset. It passes on the RTL, and a copy that never asserts ``rst_n`` fails on the four
 main-domain outputs.
 
+Gate-level checks
+-----------------
+
+Two short benches run on the routed netlists, with the kit's cell models (``tb/gate_cells.py`` wraps
+them for the cells that the netlists use) and the SRAM and clock-gate models.
+
+- ``tb/tlb_scan_tb.sv`` (``make scan-shift-tlb_bank``, ``-tlb_resp`` and ``-tlb_top``) drives
+  ``scan_en`` at 1 and both clocks from one 100 MHz clock, and shifts a lone 1, a lone 0 and random
+  bits through every chain at once, for the longest chain and 128 cycles more. A chain fails if it is
+  broken, inverted or of another length than the stitcher's report, and the bench names the delay
+  and polarity that it found instead. ``tb/scan_chains.py`` takes each chain's length from that
+  report and refuses a report that names a flop twice, names a flop that is no scan flop, or leaves
+  a scan flop out. The top runs with the partitions' routed netlists inside it.
+- ``tb/tlb_gate_xcheck_tb.sv`` (``make xcheck-gate``) is the four-state reset check above on the
+  routed top with the partitions' routed netlists, from unknown state, with ten control outputs
+  checked for 200 cycles.
+
+Each has a selftest: ``scan-shift-selftest`` moves one SI pin of a copy of the bank's netlist so that
+chain 1 skips a flop and passes only if that chain alone fails, one edge short and inverted;
+``xcheck-gate-selftest`` forces the response's reset unknown and passes only if ``miss_valid`` and
+``fill_ready`` are then unknown. Run on the routed design at 6a1a3e9, all 19 chains of the top shift
+through (chains 0 to 6 of 1,574 to 1,576 flops, chain 7 of 78, the banks' of 1,192 and 1,194 and the
+response's of 1,296 and 1,298), the ten control outputs are known after reset, and both selftests
+pass. Capture is never simulated, and both clocks run in phase, so a test enable tied high or a
+crossing inside a chain is not found. Forcing one bank's reset unknown still passes the reset check,
+since an idle bank clears its valid flops by itself and its state reaches no control output before
+traffic.
+
 Checks in every run
 -------------------
 
@@ -155,7 +183,8 @@ Not checked
 - The number of APB wait states beyond a limit of 40 ``pclk`` cycles (the run prints the range seen).
 - The internal ports of the partitions, the clock gates and the side-band stations; they are seen only
   through the top's outputs.
-- Scan shift; ``scan_en`` is held at 0.
+- Scan shift in the RTL benches, where ``scan_en`` is held at 0; the gate-level bench above shifts
+  the routed chains.
 - Faults that reach a single entry of one copy are caught only when that entry holds a page before the
   event that the fault spoils and the page is then looked up through that copy's port. The sweeps of
   the ``entries`` run write every entry before the ASID invalidates and the main reset, but parity
