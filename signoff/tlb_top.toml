@@ -1,5 +1,7 @@
 include = ["signoff/tlb_top.limits.toml", "signoff/tlb_top_power.toml"]
 design = "designs/tlb_top.json"
+# A top of 113,000 cells: every tool gets three times its time-out.
+patience = 3
 
 [files]
 synth = "build/tlb_top/1_synth.v"
@@ -72,3 +74,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# APB addresses are byte addresses of word registers, and an access starts on its setup phase.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "the registers are words, so address bits 1:0 are ignored, and an access starts when apb_psel rises and completes after its wait states, so the access phase marker adds nothing"
+
+# CROSSINGS
+# The APB handshake and the main domain's running state cross as levels through two-flop
+# synchronizers (the specification, Configuration).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.request", "u_config.ack", "u_config.refuse", "u_main_reset_sync.fourth"]
+reason = "levels of the APB handshake, and the main domain's running state, each through a two-flop synchronizer"
+
+# Address, data and read data are held by the sending side from the request until the handshake
+# ends, and taken by the other side only once the synchronized request or acknowledge arrives.
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.hold_register", "u_config.hold_write", "u_config.hold_wdata", "u_config.read_data"]
+reason = "held stable by the sending side for the whole handshake and taken on the synchronized request or acknowledge"
+
+# The APB ready flop clears at once on the raw preset_n, so that no transfer completes while the APB
+# side is in reset; it is set again only by an access after the release (the specification, Resets).
+[[crossing]]
+scheme = "other"
+from = ["preset_n"]
+to = ["u_config.ready"]
+modes = ["func"]
+reason = "asynchronous clear of the ready flop, which only a new access sets after the synchronized release"
+
+[[crossing]]
+scheme = "reset"
+from = ["preset_n", "rst_n"]
+modes = ["func"]
+reason = "each reset asserts at once and is released through its own synchronizer"
