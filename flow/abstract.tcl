@@ -29,7 +29,10 @@ if {$stage eq "final"} {
 report_checks -path_delay max -format end -group_path_count 5
 report_checks -path_delay min -format end -group_path_count 5
 
+# The abstract keeps its shapes within 1 um of the edge and closes the rest. Closed up to the edge,
+# every pin access of the top's router, whose via pads reach past a pin of 84 nm, shorted to the
+# blocked layer beside it.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $build/$design.lef
+    write_abstract_lef -edge_detail 1.0 $build/$design.lef
 }
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
