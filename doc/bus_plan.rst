@@ -244,7 +244,7 @@ Edges
 -----
 
 The results (1,480 bits), the miss requests (45) and the fills (82) leave the response's east edge
-and cross only the 2.16 um east strip to the top's east ports. The lane requests enter the front end
+and cross only the 4.32 um east strip, through a buffer each, to the top's east ports. The lane requests enter the front end
 at the west edge. APB, the clocks, the
 resets and the 19 scan chains take the whole north edge and run in the north band on M5 and M7. In
 the western third alone, as first planned, their wires ran over the room that global routing holds

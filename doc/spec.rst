@@ -291,7 +291,7 @@ Clock trees. Each partition builds its own tree, and its timing views carry the 
 registers (about 200 ps at SS). The top's tree takes the partitions' clock pins as sinks with that
 delay, so they are fed about 220 ps before the top's registers, and the registers of every level
 meet at one mean arrival. The response is clocked one buffer later than that, so that its outputs,
-which reach the east ports through no logic, keep their hold without padding in the 2.2 um east strip.
+which reach the east ports through their port buffers alone, keep their hold without padding in the east strip.
 The SRAMs are taken off the bank's tree and hung on its register tree, each by a buffer of its own.
 
 Scan
@@ -310,9 +310,10 @@ flops each, about 5% over the 1,500, since the top's ports give it seven chains 
 Floorplan
 ---------
 
-The die is 353.9 x 131.0 um (2.7:1), long west to east. From west to east: the front end (73.8 um), a
+The die is 356.0 x 131.0 um (2.7:1), long west to east. From west to east: the front end (73.8 um), a
 channel, bank 0, a channel, bank 1, a channel, bank 2, a channel, bank 3, a channel, the response
-(44.7 um) and a 2.2 um strip for the east pins. Channels are 8.1 um wide, and each partition starts
+(44.7 um) and a 4.3 um strip for the east ports and their buffers, since every port that switches
+has a buffer of its own, also where a partition drives it. Channels are 8.1 um wide, and each partition starts
 on the M5 track grid (48 nm), so that its north pins on M5 lie on the top's tracks; the channels come
 to 8.09 and 8.12 um. A north band of 5.9 um carries the clock spine, resets, scan and APB, whose pins
 take the whole north edge. The top places cells only in the front end, the north band and the

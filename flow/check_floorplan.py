@@ -43,7 +43,7 @@ SLVT = re.compile(r"_SL$")
 # long side over short side with the long direction. The bank area is fixed by its SRAMs at 50%, so
 # the two ratios pull against each other (a 1:2.5 bank gives a 2.8:1 die); the specification settles
 # at 2.7:1 and 1:2.6, 8% and 4% off, and 10% is what "about" allows here.
-OUTLINES_UM = {"tlb_bank": (48.2, 125.0), "tlb_resp": (44.7, 125.0), "tlb_top": (353.9, 131.0)}
+OUTLINES_UM = {"tlb_bank": (48.2, 125.0), "tlb_resp": (44.7, 125.0), "tlb_top": (356.0, 131.0)}
 OUTLINE_TOLERANCE_UM = 0.05
 ASPECTS = {"tlb_bank": ("tall", 2.5), "tlb_top": ("wide", 2.5)}
 ASPECT_TOLERANCE = 0.10

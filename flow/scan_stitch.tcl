@@ -303,6 +303,7 @@ foreach inst [$block getInsts] {
 # Every switching port gets a buffer of its own, kept from later repair, which otherwise removed or
 # rebuilt some of them. An input whose loads are not all buffers, and an output whose driver is
 # not a buffer, gets a new one; the buffers that placement put on the others are kept as they are.
+# A partition's pin counts as logic, since its own port buffer lies inside it; an SRAM's pin does not.
 set input_buffers {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -313,7 +314,7 @@ foreach bterm [$block getBTerms] {
         set loads {}
         foreach iterm [$net getITerms] {
             set master [[$iterm getInst] getMaster]
-            if {[$master isBlock]} continue
+            if {[string match fakeram* [$master getName]]} continue
             if {[string match BUF* [$master getName]]} {
                 lappend loads [$iterm getInst]
             } else {
@@ -334,7 +335,7 @@ foreach bterm [$block getBTerms] {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+        if {$driver eq "" || [string match fakeram* [[$driver getMaster] getName]]} continue
         if {[string match BUF* [[$driver getMaster] getName]]} {
             set_dont_touch [get_cells [$driver getName]]
             continue

@@ -5,10 +5,12 @@ tlb_top.PARTITIONS = tlb_bank tlb_resp
 
 # FLOORPLAN
 # West to east: front end 73.818, then channel 8.10 and bank 48.168 four times, channel 8.10, the
-# response 44.712 and a strip of 2.16 for the east pins, 353.862 um in all (2.7:1); the partitions'
-# 125.01 um and a north band of 5.94 um.
-tlb_top.DIE_AREA = 0 0 353.862 130.95
-tlb_top.EAST_STRIP = 2.16
+# response 44.712 and a strip of 4.32 for the east ports and their buffers, 356.022 um in all (2.7:1);
+# the partitions' 125.01 um and a north band of 5.94 um. Sign-off wants a buffer at every port that
+# switches, also where a partition drives it, and the 1,607 east ports take 140 um2 of buffers, over
+# half of the 2.16 um strip first planned.
+tlb_top.DIE_AREA = 0 0 356.022 130.95
+tlb_top.EAST_STRIP = 4.32
 tlb_top.FRONT_END_WIDTH = 73.818
 tlb_top.CHANNEL_WIDTH = 8.10
 tlb_top.MACRO_HALO = 0.54
