@@ -7,15 +7,17 @@ set_voltage_domain -power VDD -ground VSS
 # CORE GRID
 # Rails and M5 straps feed the top's own cells; the M8 and M9 mesh spans the die. M8 straps of each
 # net stand 10 um apart, so that a bank's M5 straps are fed at least every 10 um. Their via stacks
-# down to a bank's M5 block M6 across the strap's width every 2.88 um, and M6 carries the buses over
-# the banks: at 1.6 um the straps took a third of M6 there and global routing overflowed, so they
-# are 0.544 um wide.
+# down to a bank's M5 block M6 across the row's width every 2.88 um, and M6 carries the buses over
+# the banks: at 1.6 um the rows took a third of M6 there and global routing overflowed, so they are
+# 0.544 um wide. Rows of 2 um with stacks of two cut rows left 2,000 router violations over the
+# response. The banks draw about 10 W/mm2, and with M9 straps of 1.6 um every 20 um the drop at their
+# pins reached 118 mV; M9 carries no signal, and its straps are now 3.8 um every 10 um.
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 1.44
 add_pdn_stripe -grid core -layer M8 -width 0.544 -spacing 4.456 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 3.8 -spacing 1.2 -pitch 10.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8}
@@ -23,9 +25,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITIONS
 # The mesh lands on the banks' M5 straps. The response's M6 straps run parallel to the M8 rows, so
-# M7 straps over it cross both.
-# The core grid's M5 straps stop 0.54 um, the placement halo, short of the partitions' north edge, where their clock, reset
-# and scan pins lie on M5: ending on the edge, the straps shorted to them.
+# M7 straps over it cross both. The core grid's M5 straps stop at the 0.54 um placement halo short of
+# the partitions' north edge, where their clock, reset and scan pins lie on M5: ending on the edge,
+# the straps shorted to them.
 define_pdn_grid -name banks -macro -cells tlb_bank -halo {0 0 0 0.54}
 add_pdn_connect -grid banks -layers {M5 M8}
 define_pdn_grid -name response -macro -cells tlb_resp -halo {0 0 0 0.54}
