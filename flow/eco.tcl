@@ -38,7 +38,7 @@ if {$setup < 0 || $hold < 0} {
     check_placement -verbose
     check_supply
     global_route -end_incremental
-    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 \
+    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 -droute_end_iter 16 \
         -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
