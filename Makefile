@@ -91,8 +91,10 @@ grt-$(1): cts-$(1)
 		$$(PNR_RUN) flow/global_route.tcl)
 
 route-$(1): grt-$(1)
-	$$(call stage,$(1),route,$(BUILD)/$(1)/5_1_grt.odb $$(ROUTE_SCRIPTS) flow/detail_route.tcl constraints/$(1).sdc,\
-		env $$(call level_env,$(1)) $$(PNR_RUN) flow/detail_route.tcl)
+	$$(call stage,$(1),route,$(BUILD)/$(1)/5_1_grt.odb $$(ROUTE_SCRIPTS) flow/detail_route.tcl $$($(1).ROUTE_HOOK) \
+		constraints/$(1).sdc,\
+		env $$(call level_env,$(1)) $$(if $$($(1).ROUTE_HOOK),ROUTE_HOOK=$$($(1).ROUTE_HOOK)) \
+		$$(PNR_RUN) flow/detail_route.tcl)
 
 # A routed level that misses timing is repaired in one scripted round.
 eco-$(1): route-$(1)
@@ -198,7 +200,7 @@ $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 ci-equiv: place-tlb_bank
 	$(MAKE) --no-print-directory equiv-tlb_bank EQUIV_NETLIST=3_place.v
 
-CI_FLOW_STEPS = ci-flow ci-equiv $(LEVELS:%=early-%) $(LEVELS:%=check-floorplan-%)
+CI_FLOW_STEPS = ci-flow ci-equiv $(LEVELS:%=early-%) $(LEVELS:%=check-floorplan-%) ir-sum-checks
 
 .PHONY: budgets power-sources ci ci-equiv $(LEVELS:%=ci-signoff-%) $(LEVELS:%=check-floorplan-%)
 

@@ -20,7 +20,9 @@ add_pdn_stripe -grid core -layer M8 -width 0.544 -spacing 4.456 -pitch 10.0 -off
 add_pdn_stripe -grid core -layer M9 -width 3.8 -spacing 1.2 -pitch 10.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# Stacks through V6 need a cut pitch of at least 77 nm (45 nm between 32 nm cuts): at pdngen's own
+# 34 nm spacing sign-off's deck counted 17,339 V6 markers in the grid.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITIONS
@@ -29,7 +31,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # the partitions' north edge, where their clock, reset and scan pins lie on M5: ending on the edge,
 # the straps shorted to them.
 define_pdn_grid -name banks -macro -cells tlb_bank -halo {0 0 0 0.54}
-add_pdn_connect -grid banks -layers {M5 M8}
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.08 0.08}
 define_pdn_grid -name response -macro -cells tlb_resp -halo {0 0 0 0.54}
 add_pdn_stripe -grid response -layer M7 -width 0.288 -spacing 0.096 -pitch 2.88 -offset 1.28
 add_pdn_connect -grid response -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -55,6 +55,8 @@ tlb_top.OVERFLOW_ALLOWANCE = 10
 
 # The repair after the first global route leaves the buses over the banks unbuffered (see the hook).
 tlb_top.GRT_HOOK = tools/grt_top.tcl
+# Detailed routing of the top does not close on its last violations; the hook bounds it.
+tlb_top.ROUTE_HOOK = tools/route_top.tcl
 
 # EARLY SIGN-OFF
 # The partitions have no views in sign-off's eyes yet, so the early check reads the netlist.
