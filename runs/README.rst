@@ -178,6 +178,42 @@ the placed cell area without macros; utilization counts cells, taps and macros o
      - 12,202 synthesized, 2,250, n/r
      - `r3-tlb_bank-signoff.rst`_
 
+   * - r4
+     - 6a1a3e9
+     - tlb_bank
+     - whole sign-off: SIGNOFF PASS
+     - +14.1
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 12,202 synthesized, 2,250, 56.0% routed
+     - `r4-partitions-signoff.rst`_
+   * - r4
+     - 6a1a3e9
+     - tlb_resp
+     - whole sign-off: SIGNOFF PASS
+     - +11.6
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 18,498 synthesized, 3,492, 63.1% routed
+     - `r4-partitions-signoff.rst`_
+   * - r5
+     - 6a1a3e9
+     - tlb_top
+     - GDS; router violations left
+     - +17.4 (flow)
+     - 0
+     - +6.1 (flow)
+     - 2, then 5 tracks (allowance 10)
+     - 185
+     - 46,940 routed, 7,886, 81.1% with partitions
+     - `r5-tlb_top-first-route.rst`_
+
+.. _r4-partitions-signoff.rst: r4-partitions-signoff.rst
+.. _r5-tlb_top-first-route.rst: r5-tlb_top-first-route.rst
 .. _p1-first-placement.rst: p1-first-placement.rst
 .. _p2-apb-outputs.rst: p2-apb-outputs.rst
 .. _p3-outline.rst: p3-outline.rst
@@ -186,3 +222,7 @@ the placed cell area without macros; utilization counts cells, taps and macros o
 .. _r1-tlb_resp-first-route.rst: r1-tlb_resp-first-route.rst
 .. _r2-tlb_bank-ir.rst: r2-tlb_bank-ir.rst
 .. _r3-tlb_bank-signoff.rst: r3-tlb_bank-signoff.rst
+
+The RTL freeze and the cells and outlines it gives are in `f1-rtl-freeze.rst`_.
+
+.. _f1-rtl-freeze.rst: f1-rtl-freeze.rst
