@@ -2,6 +2,7 @@
 import argparse
 import csv
 import json
+import math
 import re
 import sys
 from pathlib import Path
@@ -74,8 +75,10 @@ def read_level(root, level):
             drop = supply - low
         if not supply:
             raise Fault(f"{folder}: {rail} shows no drop, so its supply is unknown")
-        # The report rounds to 0.01 mV, so a larger difference means the files are of different runs.
-        if abs(drop * 1000 - millivolts) > 0.006:
+        # The report gives three significant digits of mV, so a larger difference than its rounding
+        # means the files are of different runs.
+        rounding = 0.5 * 10 ** (math.floor(math.log10(millivolts)) - 2) if millivolts > 0 else 0.0
+        if abs(drop * 1000 - millivolts) > rounding + 0.001:
             raise Fault(f"{folder}: {rail} drops {drop * 1000:.3f} mV in its voltage file and {millivolts} mV "
                         "in report.json")
         rails[rail] = (drop * 1000, supply)
