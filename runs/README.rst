@@ -200,19 +200,32 @@ the placed cell area without macros; utilization counts cells, taps and macros o
      - 0
      - 18,498 synthesized, 3,492, 63.1% routed
      - `r4-partitions-signoff.rst`_
+
    * - r5
      - 6a1a3e9
      - tlb_top
-     - GDS; router violations left
-     - +17.4 (flow)
+     - whole sign-off: FAIL on 8 checks
+     - +26.5
      - 0
-     - +6.1 (flow)
+     - +5.3
      - 2, then 5 tracks (allowance 10)
-     - 185
-     - 46,940 routed, 7,886, 81.1% with partitions
+     - 203
+     - 46,940 routed, 7,697, 81.1% with partitions
      - `r5-tlb_top-first-route.rst`_
+   * - r6
+     - b87755f
+     - tlb_top
+     - whole sign-off: FAIL on routing, ir, lvs
+     - +40.5
+     - 0
+     - +4.7
+     - 3, then 1 track (allowance 10)
+     - 9
+     - 49,346 routed, 7,945, 81.1% with partitions
+     - `r6-tlb_top-signoff.rst`_
 
 .. _r4-partitions-signoff.rst: r4-partitions-signoff.rst
+.. _r6-tlb_top-signoff.rst: r6-tlb_top-signoff.rst
 .. _r5-tlb_top-first-route.rst: r5-tlb_top-first-route.rst
 .. _p1-first-placement.rst: p1-first-placement.rst
 .. _p2-apb-outputs.rst: p2-apb-outputs.rst
