@@ -72,14 +72,17 @@ First review
      - serious
      - ``scan_en`` stays free in the flow and the views; partition chains start and end on ungated
        flops; links between levels are hold-fixed in the top.
-     - constraints leave ``scan_en`` free in the flow; shift-mode flat timing at FF and the scan shift simulation: open
+     - constraints leave ``scan_en`` free in the flow; shift-mode flat timing at FF (hold +4.66 ps)
+       and the scan shift through all 19 chains of the routed top: pass (run r6 at b87755f)
    * - R9
      - The drop along a bank's M5 straps was counted at neither level: a tag column of 5.7 mA between M8
        rows 20 um apart loses about 0.9%.
      - serious
      - Partition IR runs are fed at the top's landing points; M8 rows over the banks are at most 10 um
        apart.
-     - the bank's sign-off ir check fed at the top's M8 landing points: pass (0.67% and 0.71%, run r2 at a8da2f6); the top's run and the sum: open
+     - the bank's sign-off ir check fed at the top's M8 landing points: pass (0.67% and 0.71%, run r4
+       at 6a1a3e9); the top's run (10.07% and 6.15%) and the sum (10.74% and 6.86%): fail, open (run
+       r6 at b87755f)
    * - m1
      - The fill was written at the slot's B1 edge, where the wave ahead reads the same SRAM.
      - minor

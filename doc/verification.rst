@@ -104,7 +104,7 @@ them for the cells that the netlists use) and the SRAM and clock-gate models.
 Each has a selftest: ``scan-shift-selftest`` moves one SI pin of a copy of the bank's netlist so that
 chain 1 skips a flop and passes only if that chain alone fails, one edge short and inverted;
 ``xcheck-gate-selftest`` forces the response's reset unknown and passes only if ``miss_valid`` and
-``fill_ready`` are then unknown. Run on the routed design at 6a1a3e9, all 19 chains of the top shift
+``fill_ready`` are then unknown. Run on the routed design at 6a1a3e9 and again at b87755f (run r6), all 19 chains of the top shift
 through (chains 0 to 6 of 1,574 to 1,576 flops, chain 7 of 78, the banks' of 1,192 and 1,194 and the
 response's of 1,296 and 1,298), the ten control outputs are known after reset, and both selftests
 pass. Capture is never simulated, and both clocks run in phase, so a test enable tied high or a
