@@ -83,3 +83,7 @@ What stays open
 - Router violations at the response's west pins (14 at the end of the route, 9 in sign-off's count,
   one short on M7): where the top's wires meet pins at a 0.11 um pitch on M4 and M6 at the edge.
 - The bus plan's far ends above.
+- The flat timing reads each level's own parasitics, so coupling between the top's wires over a
+  partition and the partition's wires is in neither file; and in the flat session the top's port
+  budgets count from the mean arrival of every level's registers, where sign-off counts the top's
+  own, so its port paths can read a few ps apart from sign-off's.
