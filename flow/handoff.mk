@@ -28,6 +28,11 @@ OPENROAD_RUN = $(VIEWER) -no_init -no_splash -threads $(THREADS) -exit
 HANDOFF_WARNINGS = ^(Warning|Error|\[WARNING|\[ERROR)
 HANDOFF_KIT_WARNINGS = (Warning 1212:|WARNING STA-1212\]) .*/asap7sc7p5t_|Warning 198: .* module (FILLER|TAPCELL)[A-Za-z0-9_]* not found
 
+# The SDC session loads SS and FF together. The SRAM's one view is read for both, which the timer
+# notes as a library that exists already, and OpenROAD then lists the second corner's cells as
+# without LEF masters (dont-use, which no command here reads).
+HANDOFF_SDC_WARNINGS = $(HANDOFF_KIT_WARNINGS)|WARNING STA-1140\] .*/fakeram_32x46\.lib line 1, library fakeram_32x46 already exists|WARNING ORD-2056\] The following [0-9]+ liberty cell\(s\) do not have LEF masters
+
 handoff_final = $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.v
 handoff_views = $(BUILD)/$(1)/$(1).lef $(HANDOFF_CORNERS:%=$(BUILD)/$(1)/$(1)_%.lib)
 handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).v $(1).lef $(HANDOFF_CORNERS:%=$(1)_%.lib) \
@@ -80,22 +85,26 @@ $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/6_final.v | $(HANDOFF)/$(1)/sources.txt
 $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_SIGNOFF)/$(1)/parasitics/%.spef | $(HANDOFF)/$(1)/sources.txt
 	cp $$< $$@
 
-# One session a mode, with the tree built, so that each port budget lands on a register's clock pin
-# as in sign-off's SS run.
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/6_final.def $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef \
+# One session a mode, with the tree built and SS and FF loaded, so that each port budget lands on a
+# register near the mean clock arrival at both corners (sign-off takes one for each corner).
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/6_final.def $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef $(HANDOFF_SIGNOFF)/$(1)/parasitics/FF.spef \
 		$(HANDOFF_CONSTRAINTS)/$(1).sdc $(foreach level,$($(1).PARTITIONS),$(call handoff_views,$(level))) \
 		flow/handoff_sdc.tcl | $(HANDOFF)/$(1)/sources.txt
 	@mkdir -p $(HANDOFF)/logs
 	env DESIGN=$(1) HANDOFF_DIR=$(HANDOFF)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=$$* \
-		DEF_FILE=$(BUILD)/$(1)/6_final.def SPEF_FILE=$(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef \
+		DEF_FILE=$(BUILD)/$(1)/6_final.def SPEF_DIR=$(HANDOFF_SIGNOFF)/$(1)/parasitics \
+		HANDOFF_REFERENCES=$(HANDOFF)/logs/$(1)_references.txt \
 		SDC_FILE=$(HANDOFF_CONSTRAINTS)/$(1).sdc EXTRA_LEFS="$$($(1).EXTRA_LEFS)" EXTRA_LIBS="$$($(1).EXTRA_LIBS)" \
 		$$(OPENROAD_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/logs/$(1)_$$*_sdc.log 2>&1 \
 		|| { rm -f $$@; tail -20 $(HANDOFF)/logs/$(1)_$$*_sdc.log; exit 1; }
-	@if grep -E '$(HANDOFF_WARNINGS)' $(HANDOFF)/logs/$(1)_$$*_sdc.log | grep -qvE '$(HANDOFF_KIT_WARNINGS)'; then \
-		grep -E '$(HANDOFF_WARNINGS)' $(HANDOFF)/logs/$(1)_$$*_sdc.log | grep -vE '$(HANDOFF_KIT_WARNINGS)' | head -5; \
+	@if grep -E '$(HANDOFF_WARNINGS)' $(HANDOFF)/logs/$(1)_$$*_sdc.log | grep -qvE '$(HANDOFF_SDC_WARNINGS)'; then \
+		grep -E '$(HANDOFF_WARNINGS)' $(HANDOFF)/logs/$(1)_$$*_sdc.log | grep -vE '$(HANDOFF_SDC_WARNINGS)' | head -5; \
 		rm -f $$@; exit 1; \
 	fi
 	@grep '^handoff sdc' $(HANDOFF)/logs/$(1)_$$*_sdc.log
+
+# The func session chooses the reference registers that the shift file takes too.
+$(HANDOFF)/$(1)/$(1)_shift.sdc: $(HANDOFF)/$(1)/$(1)_func.sdc
 
 $(HANDOFF)/$(1)/$(1)_pins.rpt: $(BUILD)/$(1)/6_final.odb flow/handoff.tcl | $(HANDOFF)/$(1)/sources.txt
 	@mkdir -p $(HANDOFF)/logs
