@@ -7,8 +7,12 @@ place, route, clock, reset, test and feed the block. Ports, registers and the be
 are in the interface description and the specification.
 
 The figures below are of run r7, in which every level gives SIGNOFF PASS, and of run r8 for the
-top's timing (r7's routed top after an ECO round, also SIGNOFF PASS), unless a row says otherwise; rows of runs r4 and r6 stand beside them where a figure changed. Run r6 had 19 scan
-chains and run r7 has 20.
+top's timing (r7's routed top after an ECO round, also SIGNOFF PASS), unless a row says otherwise;
+rows of runs r4 and r6 stand beside them where a figure changed. Run r6 had 19 scan chains and run
+r7 has 20. The release run rel1 (release 1.0, commit 416016c) rebuilt every level from a clean clone
+to the same GDS as r7 and r8 (equal SHA-256 sums), and its reports give the same sign-off, flat
+timing, clock, pin, scan, IR and power figures as those below; its hand-off figures are in their own
+rows.
 
 Views
 -----
@@ -43,10 +47,15 @@ Times in the SDC and Liberty files are in ps and capacitances in fF. The SRAM ha
 so every timing view of ``tlb_bank`` and ``tlb_top`` is an estimate, and each says so in its first
 line. The response holds no SRAM.
 
-Each budget in the SDC counts from the clock pin of the register whose clock arrives nearest the
-mean of the level's registers, chosen as sign-off chooses it in its SS run. Timed with the hand-off
-files alone, the levels give sign-off's figures at SS. At FF sign-off chooses its reference register
-again, so hold there can read a few tenths of a ps apart.
+Each budget in the SDC counts from one register's clock pin, which the file names. Sign-off takes,
+at each corner in a session of its own, the register whose clock arrives nearest the mean of the
+level's registers; one file can name only one register for both corners. The SDC's session loads SS
+and FF and takes, for each clock, the register nearest the mean at both corners, among the registers
+that no clock gate drives: with its test enable held at 1 the kit's clock gate passes no edge in the
+timer, so in shift mode a register behind a gate has no clock arrival, and a budget counting from it
+would not time. Both modes' files name the same register, and ``build/handoff/logs/LEVEL_references.txt``
+lists it; the hand-off log gives its distance from the mean at each corner. Timed with the hand-off
+files alone, a level's slack can therefore differ from sign-off's by that distance.
 
 =========== ====== ========================== ========================== ====================
 Level       Run    Setup, func, SS (ps)       Hold, func, FF (ps)        Source
@@ -57,7 +66,34 @@ tlb_top     r6     +40.5 (sign-off +40.5)     +4.9 (sign-off +4.7)       ``make 
 tlb_bank    r7     +14.1 (sign-off +14.1)     +13.2 (sign-off +13.4)     ``make handoff-check``
 tlb_resp    r7     +16.8 (sign-off +16.8)     +8.4 (sign-off +8.4)       ``make handoff-check``
 tlb_top     r8     +47.5 (sign-off +47.5)     +5.4 (sign-off +5.1)       ``make handoff-check``
+tlb_bank    rel1   +15.1 (sign-off +14.1)     +13.4 (sign-off +13.4)     ``make handoff-check``
+tlb_resp    rel1   +16.8 (sign-off +16.8)     +8.4 (sign-off +8.4)       ``make handoff-check``
+tlb_top     rel1   +47.5 (sign-off +47.5)     +5.2 (sign-off +5.1)       ``make handoff-check``
 =========== ====== ========================== ========================== ====================
+
+The rows of r4 to r8 count from the register nearest the mean at SS alone, which could sit behind a
+clock gate; those of rel1 from the ungated register that the hand-off logs name: the bank's is
+1.10 ps before the mean at SS and 0.97 ps after it at FF, the response's on the mean, and the top's
+``clk`` register 3.47 ps before the mean at SS and 0.75 ps before it at FF.
+
+In shift mode (run rel1):
+
+=========== ========================== ==========================
+Level       Hold, shift, SS (ps)       Hold, shift, FF (ps)
+=========== ========================== ==========================
+tlb_bank    +20.5 (sign-off +21.6)     +14.5 (sign-off +13.4)
+tlb_resp    +28.4 (sign-off +17.8)     +9.1 (sign-off +8.4)
+tlb_top     +11.8 (sign-off +11.7)     +5.2 (sign-off +5.1)
+=========== ========================== ==========================
+
+Sign-off times the kit's cells from copies of their Liberty files in which the clock gate's arc from
+``CLK`` to ``GCLK`` has no ``when`` condition; with the kit's own files, as the hand-off check reads
+them, the timer finds no rising ``clk`` edge at those registers in shift mode, so they are not timed
+there (a session on the response's hand-off files, run rel1: no rising arrival at
+``u_fill.perm_q[3]$_DFF_P_/CLK`` and no hold path to it in shift mode, 17.8 ps in func mode). This is why the response reads 10.6 ps more hold at SS in shift mode than sign-off: its
+worst hold path in sign-off's shift run at SS, from ``fill_perm[3]`` to ``u_fill.perm_q[3]``, ends at a
+register behind the gate ``u_fill.u_gate_fill.u_icg``. Timing shift mode with the kit's
+Liberty leaves those registers out.
 
 Outline and pins
 ----------------
@@ -252,19 +288,16 @@ r7     296.6 mW, of which VDD 1.93%, VSS 2.26% (top 1.26%    one array a rail, a
 Not checked
 -----------
 
-- The release run: ``make signoff`` from a clean checkout and ``signoff run --release`` have not run;
-  the figures are of the whole sign-off runs of run r7 and the project's checks on that build.
+- The release run's ``make signoff`` ran beside the three ``signoff run --release`` runs of the same
+  build, so its wall time is longer than a run alone would take (see the runs' record).
 - The core's view of the block: we checked that each view reads in OpenROAD and in the timer and that
   the netlist with its SDC and SPEF times alone, not how the block sits in the core's floorplan,
   grid or tree.
 - Exceptions in the timing views: the Liberty writer leaves out path exceptions with ``-through`` or
   ``-to``, which are the bounds between ``clk`` and ``pclk`` and from ``scan_en`` to the ``pclk``
   flops, so the views can be tighter than the block on those paths.
-- The shift-mode SDCs: their budgets count from the register chosen at SS, and at FF sign-off
-  chooses again. The bank's hold reads 16.4 ps at SS and 11.1 ps at FF from the hand-off files
-  against sign-off's 21.6 ps and 13.4 ps (run r7), and the top's hold at FF reads -7.5 ps at three
-  of the response's inputs (``scan_in[2]``, ``fill_ppn[6]``, ``fill_vpn[5]``) against sign-off's
-  +5.1 ps (run r8). ``make handoff-check`` only checks that each view times; it does not judge the slack.
+- Registers behind clock gates in shift mode, when timed with the kit's Liberty files (see Views);
+  ``make handoff-check`` only checks that each view times; it does not judge the slack.
 - Coupling between the block's wires and the core's: the core routes nothing over the block, and the
   SPEF holds the block's own coupling only.
 - The drop above the landing pads, which the core must hold to 0.75%: the block's IR runs take the
