@@ -10,9 +10,8 @@ The figures below are of run r7, in which every level gives SIGNOFF PASS, and of
 top's timing (r7's routed top after an ECO round, also SIGNOFF PASS), unless a row says otherwise;
 rows of runs r4 and r6 stand beside them where a figure changed. Run r6 had 19 scan chains and run
 r7 has 20. The release run rel1 (release 1.0, commit 416016c) rebuilt every level from a clean clone
-to the same GDS as r7 and r8 (equal SHA-256 sums), and its reports give the same sign-off, flat
-timing, clock, pin, scan, IR and power figures as those below; its hand-off figures are in their own
-rows.
+to the layouts of r7 and r8, and its reports give the same sign-off, flat timing, clock, pin, scan,
+IR and power figures as those below; its hand-off figures are in their own rows.
 
 Views
 -----

@@ -269,10 +269,44 @@ the placed cell area without macros; utilization counts cells, taps and macros o
      - 0
      - 50,191 routed, 7,837, 80.9% with partitions
      - `r8-eco.rst`_
+   * - rel1
+     - 416016c
+     - tlb_bank
+     - release 1.0 from a clean clone: make signoff and signoff run --release, PASS (GDS of r7, top of r8)
+     - +14.1
+     - 0
+     - +13.4
+     - none
+     - 0
+     - 15,607 routed, 2,250, 56.0%
+     - `rel1-release.rst`_
+   * - rel1
+     - 416016c
+     - tlb_resp
+     - release 1.0 from a clean clone: make signoff and signoff run --release, PASS (GDS of r7, top of r8)
+     - +16.8
+     - 0
+     - +8.4
+     - none
+     - 0
+     - 26,192 routed, 3,534, 63.8%
+     - `rel1-release.rst`_
+   * - rel1
+     - 416016c
+     - tlb_top
+     - release 1.0 from a clean clone: make signoff and signoff run --release, PASS (GDS of r7, top of r8)
+     - +47.5
+     - 0
+     - +5.1
+     - 10 tracks, within the allowance of 10
+     - 0
+     - 50,191 routed, 7,837, 80.9% with partitions
+     - `rel1-release.rst`_
 
 .. _r4-partitions-signoff.rst: r4-partitions-signoff.rst
 .. _r7-closure.rst: r7-closure.rst
 .. _r8-eco.rst: r8-eco.rst
+.. _rel1-release.rst: rel1-release.rst
 .. _r7-ir-split.rst: r7-ir-split.rst
 .. _r6-tlb_top-signoff.rst: r6-tlb_top-signoff.rst
 .. _r5-tlb_top-first-route.rst: r5-tlb_top-first-route.rst
