@@ -245,6 +245,12 @@ In the sign-off bench check of run r7 (the partitions' whole runs, tlb_bank and 
 commit 3d22063's bench) the figures read ``bench_waves_per_cycle=1 bench_latency_min=10
 bench_latency_max=10 bench_cycles=3870``, and every run passed.
 
+At the release commit (416016c, run rel1, ``make signoff`` from a clean clone) the sign-off bench
+check ran the twelve runs at every level and passed all of them (15 items at ``tlb_bank`` and
+``tlb_resp``, 16 at ``tlb_top``, which has ``pclk`` too), with the same figures at each level:
+``bench_waves_per_cycle=1 bench_latency_min=10 bench_latency_max=10 bench_cycles=3870``. The
+``signoff run --release`` runs of the same commit gave them again.
+
 The L2 TLB model answers each request once, with the same page and ASID, after a delay drawn in a
 range that each run sets, and in random order among the answers that are due. Its page table gives
 every 2 MB region of an ASID a size (4 KB, 64 KB or 2 MB, chosen by a hash unless the run sets it), and
