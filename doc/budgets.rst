@@ -125,6 +125,12 @@ The same two steps on run r7: ``make budgets`` on the placed top (the partitions
   ``fill_ready`` 511 ps (480). ``make port-slack``: setup at SS +16.8 ps (``res3_data``), hold at
   FF +10.6 ps (``sb_lane_valid``).
 
+On release run rel1 (commit 416016c) ``make port-slack`` ran again on the partitions' hand-off files,
+whose budgets now count from a register that no clock gate drives, near the mean at SS and FF (the
+bank's 1.10 ps before the mean at SS): tlb_bank setup at SS +15.1 ps (``cfg_inv_asid``), hold at FF
++14.5 ps (``scan_in``), ``lkp_*`` +118.9 ps setup; tlb_resp setup at SS +16.8 ps (``res3_data``),
+hold at FF +10.6 ps (``sb_lane_valid``). ``make budgets`` did not run again in rel1.
+
 At placement ``fill_ready`` takes 511 ps outside the response, over its 480 ps budget: the placed
 top's estimate, before the east port's buffer is sized. The routed top meets it in sign-off, which
 times the response's real view (setup +25.9 ps at the top).
