@@ -198,6 +198,9 @@ if {[dict size $partial]} {
 
 # CLOCKS
 source flow/flat_clocks.tcl
+if {[info exists ::env(HOLD_CENSUS)] && $::env(HOLD_CENSUS) ne ""} {
+    source flow/hold_census.tcl
+}
 
 # SLACK
 # Setup and hold are both judged in every session, so any negative slack fails it.
