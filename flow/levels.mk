@@ -8,7 +8,7 @@ FLAT_CORNERS = SS FF
 
 levels_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: flat-timing flat-timing-checks ir-sum ir-sum-checks $(FLAT_LEVELS:%=flat-timing-%)
+.PHONY: flat-timing flat-timing-checks ir-sum ir-sum-checks hold-count hold-count-checks hold-census $(FLAT_LEVELS:%=flat-timing-%)
 
 # FLAT TIMING
 # One session for each mode and corner, with the partitions' netlists and parasitics under their
@@ -83,6 +83,50 @@ ir-sum-checks:
 		else \
 			echo "selftest $$case: exit $$status without '$$expected'"; tail -5 $(BUILD)/ir_sum/$$case.log; \
 			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# HOLD CENSUS
+# Each hold buffer of the routed levels, sorted by the path that it repairs, from flat timing in the
+# functional mode at SS and FF (flow/hold_census.tcl and flow/hold_census.py).
+hold-census:
+	@mkdir -p $(BUILD)/flat/tlb_top; \
+	for corner in SS FF; do \
+		env $(call level_env,tlb_top) PARTITIONS="$(tlb_top.PARTITIONS)" SIGNOFF_MODE=func CORNER=$$corner HOLD_CENSUS=1 \
+			$(PNR_RUN) flow/flat_timing.tcl > $(BUILD)/flat/tlb_top/census_$$corner.log 2>&1 \
+			|| { tail -5 $(BUILD)/flat/tlb_top/census_$$corner.log; exit 1; }; \
+		grep -E '^flat .*census' $(BUILD)/flat/tlb_top/census_$$corner.log; \
+	done; \
+	python3 flow/hold_census.py $(BUILD) tlb_top --rst $(BUILD)/flat/tlb_top/hold_census.rst
+
+# HOLD BUFFERS
+# At most half of release 1.0's hold buffers at each level (1,875, 3,362 and 7,861).
+HOLD_BUFFER_LIMITS = tlb_bank:935 tlb_resp:1680 tlb_top:3930
+
+hold-count:
+	python3 flow/hold_count.py $(BUILD) $(HOLD_BUFFER_LIMITS)
+
+# The case's bank holds three hold buffers: it passes at 3 and fails at 2, and a missing netlist, one
+# without its module and an unreadable limit each fail.
+HOLD_COUNT_SELFTESTS = tlb_bank@3:PASS tlb_bank@2:over_the_limit tlb_resp@10:is_missing tlb_top@10:cannot_read \
+	tlb_bank@x:cannot_read
+
+hold-count-checks:
+	@mkdir -p $(BUILD)/hold_count; \
+	passed=0; failed=0; \
+	for entry in $(HOLD_COUNT_SELFTESTS); do \
+		case=$${entry%%:*}; expected=$$(echo $${entry#*:} | tr _ ' '); log=$(BUILD)/hold_count/$$case.log; \
+		python3 flow/hold_count.py tests/cases/hold_count $$(echo $$case | tr @ :) > $$log 2>&1; status=$$?; \
+		if [ "$$expected" = PASS ] && [ $$status -ne 0 ]; then \
+			echo "selftest $$case: failed, but must pass"; failed=$$((failed + 1)); \
+		elif [ "$$expected" != PASS ] && [ $$status -eq 0 ]; then \
+			echo "selftest $$case: passed, but must fail"; failed=$$((failed + 1)); \
+		elif grep -q "$$expected" $$log; then \
+			echo "selftest $$case: exit $$status: $$(grep -m1 "$$expected" $$log)"; passed=$$((passed + 1)); \
+		else \
+			echo "selftest $$case: exit $$status without '$$expected'"; cat $$log; failed=$$((failed + 1)); \
 		fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
