@@ -45,25 +45,29 @@ if {![info exists ::env(SDC_VIEW)]} {
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
+# The minimum delays are the earliest arrivals that flat timing measured at FF on the routed design,
+# less 10 ps for the levels' mean clock arrivals to move apart, in 5 ps steps and at most 40 ps. The
+# measurement was taken with this partition clocked 10 ps late at FF, which the figures here take out.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # side-band, configuration, reset and scan
-set inner_inputs [get_ports {rst_n scan_en scan_in* sb_* cfg_*}]
-set_input_delay {*}$outside -max 400 $inner_inputs
-set_input_delay {*}$outside -min 0 $inner_inputs
+set_input_delay {*}$outside -max 400 [get_ports {rst_n scan_en scan_in* sb_* cfg_*}]
+set_input_delay {*}$outside -min 40 [get_ports {rst_n cfg_*}]
+set_input_delay {*}$outside -min 15 [get_ports sb_*]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 
 # bank results, which cross the banks
 set_input_delay {*}$outside -max 500 [get_ports res*_*]
-set_input_delay {*}$outside -min 0 [get_ports res*_*]
+set_input_delay {*}$outside -min 10 [get_ports res*_*]
 
 # fill broadcast, which crosses the banks
 set_output_delay {*}$outside -max 662 [get_ports bfill_*]
-set_output_delay {*}$outside -min 0 [get_ports bfill_*]
+set_output_delay {*}$outside -min 40 [get_ports bfill_*]
 
 # slot request, which crosses the banks to the front end
 set_output_delay {*}$outside -max 500 [get_ports slot_req]
-set_output_delay {*}$outside -min 0 [get_ports slot_req]
+set_output_delay {*}$outside -min 40 [get_ports slot_req]
 
 # scan outputs
 set_output_delay {*}$outside -max 400 [get_ports scan_out*]
@@ -71,16 +75,17 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # results, which leave at the top's east edge
 set_output_delay {*}$outside -max 480 [get_ports rsp_*]
-set_output_delay {*}$outside -min 0 [get_ports rsp_*]
+set_output_delay {*}$outside -min -5 [get_ports rsp_*]
 
 # L2 TLB side: the top's 445 ps and its buffers and wires to the east edge
 set l2_inputs [get_ports {miss_ready fill_valid fill_vpn* fill_asid* fill_size* fill_ppn* fill_perm* fill_attr*}]
 set_input_delay {*}$outside -max 500 $l2_inputs
-set_input_delay {*}$outside -min 0 $l2_inputs
+set_input_delay {*}$outside -min -15 $l2_inputs
 set_output_delay {*}$outside -max 560 [get_ports {miss_valid miss_vpn* miss_asid*}]
-set_output_delay {*}$outside -min 0 [get_ports {miss_valid miss_vpn* miss_asid*}]
-set_output_delay {*}$outside -max 480 [get_ports fill_ready]
-set_output_delay {*}$outside -min 0 [get_ports fill_ready]
+set_output_delay {*}$outside -min -5 [get_ports {miss_valid miss_vpn* miss_asid*}]
+# fill_ready: the top's 445 ps and the 39 ps of its port buffer and wires, with a margin
+set_output_delay {*}$outside -max 490 [get_ports fill_ready]
+set_output_delay {*}$outside -min -5 [get_ports fill_ready]
 
 # RESET FORCING
 # The raw reset only forces rsp_valid, miss_valid and fill_ready low and has no clock, so it is

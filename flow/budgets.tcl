@@ -8,6 +8,9 @@ if {[info exists ::env(SIGNAL_WIRE_LAYER)] && $::env(SIGNAL_WIRE_LAYER) ne ""} {
 estimate_parasitics -placement
 
 set period [expr {[[lindex [get_clocks clk] 0] period] * 1e12}]
+# A partition's SDC adds the setup uncertainty to its output delays, so the time outside an output
+# pin is given without it.
+set uncertainty 27
 
 proc arrival_at {path_end pattern} {
     foreach point [$path_end points] {
@@ -28,7 +31,7 @@ proc worst_path {args} {
 # arrival: at a partition's input pin after the launching edge, with ideal clocks.
 # source: at the driving partition's output pin. wire: between the two pins.
 # outside: what the top spends behind a partition's output pin that drives a top port or flop:
-# wires, logic, the port's own budget or the capture's setup, and the uncertainty.
+# wires, logic, and the port's own budget or the capture's setup, to compare with the output delay.
 puts [format "%-16s %-22s %8s %8s %8s %8s  %s" bus pins source arrival wire outside "worst end"]
 foreach {bus from to} {
     lookup              {}               u_bank*/lkp_*
@@ -60,7 +63,7 @@ foreach {bus from to} {
         set end [expr {[$path_end data_arrival_time] * 1e12}]
         set required [expr {[$path_end data_required_time] * 1e12}]
         set source [format %.0f $start]
-        set outside [format %.0f [expr {$end - $start + $period - $required}]]
+        set outside [format %.0f [expr {$end - $start + $period - $required - $uncertainty}]]
         set pins $from
     } else {
         set path_end [worst_path -through [get_pins $from] -to [get_pins $to]]
