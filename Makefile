@@ -80,7 +80,9 @@ scan-$(1): place-$(1)
 cts-$(1): scan-$(1)
 	$$(call stage,$(1),cts,$(BUILD)/$(1)/3_scan.odb $$(CTS_SCRIPTS) constraints/$(1).sdc,\
 		env $$(call level_env,$(1)) $$(if $$($(1).HOLD_CELLS),HOLD_CELLS="$$($(1).HOLD_CELLS)") \
-		$$(if $$($(1).CLOCK_DELAYS),CLOCK_DELAYS="$$($(1).CLOCK_DELAYS)") $$(PNR_RUN) flow/cts.tcl)
+		$$(if $$($(1).CLOCK_DELAYS),CLOCK_DELAYS="$$($(1).CLOCK_DELAYS)") \
+		$$(if $$($(1).CTS_BUFFERS),CTS_BUFFERS="$$($(1).CTS_BUFFERS)") \
+		$$(if $$($(1).CTS_HOLD_REPAIR),CTS_HOLD_REPAIR=$$($(1).CTS_HOLD_REPAIR)) $$(PNR_RUN) flow/cts.tcl)
 
 grt-$(1): cts-$(1)
 	$$(call stage,$(1),grt,$(BUILD)/$(1)/4_cts.odb $$(ROUTE_SCRIPTS) flow/global_route.tcl $$($(1).GRT_HOOK) \

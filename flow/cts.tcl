@@ -44,7 +44,11 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-set_cts_config -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+if {[info exists ::env(CTS_BUFFERS)] && $::env(CTS_BUFFERS) ne ""} {
+    set tree_buffers $::env(CTS_BUFFERS)
+}
+set_cts_config -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers
 clock_tree_synthesis -max_skew 20
 set_propagated_clock [all_clocks]
 
@@ -135,17 +139,17 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $build/reports/cts_latency.rpt
 
 # REPAIR
-# Hold is repaired at FF with a margin over the 8 ps uncertainty, 15 ps unless the level sets its own.
-set hold_margin 15
-if {[info exists ::env(HOLD_MARGIN)] && $::env(HOLD_MARGIN) ne ""} {
-    set hold_margin $::env(HOLD_MARGIN)
-}
+# Hold is repaired at FF with the level's margin over the 8 ps uncertainty.
+set hold_margin $::env(HOLD_MARGIN)
 repair_design
 repair_timing -setup
 # At the top, the gated branches reach their registers up to 30 ps after the ungated ones at FF,
 # though the tree is balanced at SS: the west inputs and scan links across branches take about
 # 10,000 hold buffers, over the repair's default cap of a fifth of the cells.
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+# CTS_HOLD_REPAIR=0 leaves hold to the repair on the global routes.
+if {![info exists ::env(CTS_HOLD_REPAIR)] || $::env(CTS_HOLD_REPAIR)} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+}
 detailed_placement
 check_placement -verbose
 check_supply

@@ -28,10 +28,7 @@ if {[info exists ::env(ECO_SETUP_TARGET)] && $::env(ECO_SETUP_TARGET) ne ""} {
     set target $::env(ECO_SETUP_TARGET)
 }
 if {$setup < $target || $hold < 0} {
-    set hold_margin 15
-    if {[info exists ::env(HOLD_MARGIN)] && $::env(HOLD_MARGIN) ne ""} {
-        set hold_margin $::env(HOLD_MARGIN)
-    }
+    set hold_margin $::env(HOLD_MARGIN)
     global_route -start_incremental
     if {$setup < $target} {
         repair_timing -setup -setup_margin [expr {max(5, $target)}] -skip_pin_swap

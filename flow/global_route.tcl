@@ -28,10 +28,7 @@ check_overflow $build/reports/grt_congestion.rpt
 if {[info exists ::env(GRT_HOOK)] && $::env(GRT_HOOK) ne ""} {
     source $::env(GRT_HOOK)
 }
-set hold_margin 15
-if {[info exists ::env(HOLD_MARGIN)] && $::env(HOLD_MARGIN) ne ""} {
-    set hold_margin $::env(HOLD_MARGIN)
-}
+set hold_margin $::env(HOLD_MARGIN)
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup

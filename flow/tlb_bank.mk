@@ -13,6 +13,12 @@ tlb_bank.MAX_ROUTING_LAYER = M5
 # PLACEMENT
 tlb_bank.PLACE_DENSITY = 0.60
 
+# CLOCK TREE AND REPAIR
+# The hold margin is derived in the specification. Delay cells pad the SRAMs' 50 ps of hold with
+# fewer cells than buffers.
+tlb_bank.HOLD_MARGIN = 2
+tlb_bank.HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
 # VIEWS
 # The abstract's supply pins are cut at the top's M8 rows, where the bank's own IR run is fed (see
 # flow/abstract_pins.py).

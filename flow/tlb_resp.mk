@@ -24,8 +24,15 @@ tlb_resp.INPUT_BUFFER_PADDING = 2
 # back for detailed routing, one to five edges there overflowed by a track; with M3 alone lowered,
 # one still did. With 15% held back on both, global routing fits before and after repair.
 tlb_resp.LAYER_ADJUSTMENTS = M3 0.15 M5 0.15
-# Most hold buffers here sit on scan paths, and 10 ps over the 8 ps uncertainty needs fewer of them.
-tlb_resp.HOLD_MARGIN = 10
+# The hold margin is derived in the specification.
+tlb_resp.HOLD_MARGIN = 2
+tlb_resp.HOLD_CELLS = $(tlb_bank.HOLD_CELLS)
+# Hold is repaired once, on the global routes. Repaired on the placement's estimate as well, the
+# side-band and scan paths took 1,880 cells, against 1,280 repaired on the routes alone.
+tlb_resp.CTS_HOLD_REPAIR = 0
+# The miss queue's match logic ends within 6 ps of setup in the flow's own extraction, and sign-off
+# read release 1.0's response 8 ps above the flow. The ECO round takes it to 12 ps.
+tlb_resp.ECO_SETUP_TARGET = 12
 
 # VIEWS
 # The abstract keeps the wires within 0.25 um of the edge as drawn (see flow/abstract.tcl).

@@ -31,15 +31,12 @@ tlb_top.SCAN_DOMAINS = clk 0 7 pclk 8 8
 tlb_top.SCAN_ORDER = gate
 
 # CLOCK TREE
-# The response's 1,607 outputs reach the east ports as its registers are balanced to the top's, so
-# all sit a few ps over their hold bound. At the partitions' margin of 15 ps over the 8 ps
-# uncertainty, hold repair put 2,250 buffers into the 2.16 um east strip and global routing
-# overflowed there; the top keeps 5 ps.
-tlb_top.HOLD_MARGIN = 5
-# The response's outputs still sat within 5 ps of their hold bound at FF after global routing, and
-# their hold buffers filled the east strip. A buffer before its clock pin clocks it about 15 ps later
-# at SS and 10 at FF; a delay cell there (HB2xp67) took 90 ps at SS, and its miss outputs missed.
-tlb_top.CLOCK_DELAYS = u_resp/clk BUFx4_ASAP7_75t_L
+# The hold margin is derived in the specification. The response is no longer clocked late: its
+# outputs now carry their own minimum budget, so their hold is met inside it.
+tlb_top.HOLD_MARGIN = 2
+# Hold is repaired once, on the global routes: with a repair on the placement's estimate as well, the
+# top took 8,400 cells (run r9).
+tlb_top.CTS_HOLD_REPAIR = 0
 # Eight thousand paths at the west inputs and on scan links between clock branches need padding.
 tlb_top.HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
