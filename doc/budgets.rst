@@ -10,12 +10,13 @@ How a budget is applied
 -----------------------
 
 A partition's constraints give every input a maximum input delay equal to its budget, and every
-output a maximum output delay equal to its budget, both with a minimum of 0. The delays count from
+output a maximum output delay equal to its budget. The minimum delays, for hold, are derived in the
+specification (Timing budgets) from flat timing of release 1.0; before release 1.1 they were 0. The delays count from
 the clock pin of the partition's register whose arrival lies nearest the mean of all its registers,
 so a budget means the same at every level once the trees are balanced to one mean arrival. An input
 budget is the latest arrival at the pin after the launching edge. An output budget is what lies
 outside the pin: the top's wires and repeaters, the other partition's path to its register or the
-top's own port budget, the setup and the 27 ps uncertainty. Every input is driven by a
+top's own port budget, and the setup. The 27 ps uncertainty comes on top of it, from the clock. Every input is driven by a
 ``BUFx4_ASAP7_75t_L`` and every output loaded with 5 fF.
 
 Derivation
@@ -103,7 +104,9 @@ Ports                     Dir  Budget  Derivation                        Measure
 ``miss_valid``,           out  560 ps  the top's 445 ps, and up to 78 ps 488 to 523 out; r6 446 out  +28.8      +59.6
 ``miss_vpn``,                          between the response's pins and
 ``miss_asid``                          the east ports
-``fill_ready``            out  480 ps  measured, with a margin           445 out; r6 445 out         +175.5     +81.8
+``fill_ready``            out  490 ps  the top's 445 ps and 39 ps of     445 out; r6 445 out; rel1's +175.5     +81.8
+                                       port buffer and wire, with a      placed top 484 out, without
+                                       margin                            the 27 ps
 ``scan_out``              out  400 ps  one-cycle default                 not measured                +253.2     +46.4
 ========================= ==== ======= ================================= =========================== ========== =========
 
@@ -131,6 +134,10 @@ bank's 1.10 ps before the mean at SS): tlb_bank setup at SS +15.1 ps (``cfg_inv_
 +14.5 ps (``scan_in``), ``lkp_*`` +118.9 ps setup; tlb_resp setup at SS +16.8 ps (``res3_data``),
 hold at FF +10.6 ps (``sb_lane_valid``). ``make budgets`` did not run again in rel1.
 
-At placement ``fill_ready`` takes 511 ps outside the response, over its 480 ps budget: the placed
-top's estimate, before the east port's buffer is sized. The routed top meets it in sign-off, which
-times the response's real view (setup +25.9 ps at the top).
+At placement ``fill_ready`` took 511 ps outside the response, over its 480 ps budget. The report
+counted the 27 ps setup uncertainty into the time outside, which the response's SDC adds to the
+output delay as well. Without it the top spends 484 ps there: its own 445 ps, and 39 ps in the port
+buffer (``BUFx2_ASAP7_75t_L``, 38.8 ps) and 4 um of wire across the east strip, the same on the routed
+top. The budget left 35 ps for what takes 39, so it is now 490 ps, and ``flow/budgets.tcl`` gives the
+time outside an output pin without the uncertainty. The "out" figures of earlier runs above include
+it.

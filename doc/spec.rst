@@ -294,8 +294,9 @@ stays 0. The benches assert it (``tlb_scan_enable_check``).
 Clock trees. Each partition builds its own tree, and its timing views carry the insertion delay to its
 registers (about 200 ps at SS). The top's tree takes the partitions' clock pins as sinks with that
 delay, so they are fed about 220 ps before the top's registers, and the registers of every level
-meet at one mean arrival. The response is clocked one buffer later than that, so that its outputs,
-which reach the east ports through their port buffers alone, keep their hold without padding in the east strip.
+meet at one mean arrival. The response is clocked with the rest. Its outputs reach the east ports
+through their port buffers alone, and their minimum budget (below) makes the response meet their hold
+at the top's ports inside itself, so no level is clocked late on purpose.
 The SRAMs are taken off the bank's tree and hung on its register tree, each by a buffer of its own.
 
 Scan
@@ -403,13 +404,58 @@ response ``bfill_*``                out          74 to 108 inside  662
 response ``slot_req``               out          371 to 468 out    500
 response ``rsp_*``                  out          442 to 443 out    480
 response ``miss_*``                 out          488 to 523 out    560
-response ``fill_ready``             out          445 out           480
+response ``fill_ready``             out          484 out           490
 =================================== ============ ================= ==========
 
 "Inside" is the arrival at the pin from inside the partition, and "out" is the time the top spends
-behind the pin. Scan ports take 400 ps both ways. The ``miss_*`` outputs leave the response only
+behind the pin, without the 27 ps setup uncertainty, which the partition's SDC adds to each output
+delay. ``fill_ready`` takes 39 ps of port buffer and wire behind the response's pin and the top's
+445 ps, so its budget is 490 ps. Scan ports take 400 ps both ways. The ``miss_*`` outputs leave the response only
 302 ps, because the top spends up to 78 ps between the response's pins and its own east ports;
 aligning those ports with the response's pins would give that time back.
+
+Minimum budgets. Each partition port also has a minimum delay, for hold. For an input it is the
+earliest arrival at the pin, and for an output what the top adds behind the pin before its own hold
+check, both counted from the partition's mean clock arrival. The figures come from flat timing of the
+routed release 1.0 at FF (``make hold-census``, which lists every partition pin), less 10 ps, which is
+how far apart the levels' mean arrivals may move, in 5 ps steps and at most 40 ps. The response's were
+measured while it was clocked 10 ps late at FF, which is taken out. Scan ports keep 0, because the
+chain links between levels are hold-fixed in the top.
+
+=================================== ============ ================= ==========
+Pins                                Direction    Measured (ps)     Minimum (ps)
+=================================== ============ ================= ==========
+bank ``lkp_*``                      in           20.1              10
+bank ``cfg_*``                      in           68.1              40
+bank ``rst_n``                      in           31.0              20
+bank ``bfill_*``                    in           52.5              40
+bank ``res_*``                      out          18.0              5
+response ``res0_*`` to ``res3_*``   in           13.6              10
+response ``sb_*``                   in           17.0 (+10)        15
+response ``cfg_*``, ``rst_n``       in           55.2 (+10)        40
+response ``fill_*``, ``miss_ready`` in           -14.1 (+10)       -15
+response ``bfill_*``, ``slot_req``  out          60.9 (-10)        40
+response ``rsp_*``                  out          15.5 (-10)        -5
+response ``miss_*``, ``fill_ready`` out          16.1 (-10)        -5
+=================================== ============ ================= ==========
+
+Before release 1.1 every minimum was 0. Against an input launched at the mean arrival with no delay,
+each partition padded every path from its input pins, although flat timing showed up to 90 ps of
+hold slack on them without padding.
+
+Hold margins. Hold is repaired at FF to 2 ps over the 8 ps uncertainty at every level. The margin
+covers what the repair does not see, as release 1.0 measured it:
+
+- Extraction. The repair runs on the tree's and the global routes' estimates. Between the repair and
+  sign-off's extraction the bank and the response lost 1.6 ps of hold (repaired to 15.0 and 10.0 ps,
+  signed off at 13.4 and 8.4 ps), and the flow's own extraction of the routed top read 0.4 ps more than
+  sign-off's (5.5 against 5.1 ps).
+- The spread of arrivals across levels. A partition's own paths see the same tree alone and in flat
+  timing, so the spread reaches only paths across a partition's pins, and the minimum budgets carry
+  it there (10 ps).
+
+So the margin is 1.6 + 0.4 = 2.0 ps. A routed level whose hold still misses is repaired in the ECO
+round. Sign-off then ends each level within a few ps of 0, where release 1.0 kept 5 to 13 ps.
 
 Power plan and IR drop
 ----------------------
