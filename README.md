@@ -84,7 +84,7 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks at every level, the
 bank's flow through placement with its checks, the equivalence proof of the placed bank against the
 RTL, the early sign-off check of every level, the floorplan target check of every placed level (the
-top placed against early partition views) and the IR-sum check's selftests, and ends with a line that
+top placed against early partition views) and the IR-sum and hold-count checks' selftests, and ends with a line that
 counts the passed and failed steps.
 
 The release flow, outside CI:
