@@ -48,28 +48,25 @@ if {![info exists ::env(SDC_VIEW)]} {
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
-# The minimum delays are the earliest arrivals that flat timing measured at FF on the routed design,
-# less 10 ps for the levels' mean clock arrivals to move apart, in 5 ps steps and at most 40 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # reset and scan inputs
-set_input_delay {*}$outside -max 400 [get_ports {rst_n scan_en scan_in*}]
-set_input_delay {*}$outside -min 20 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set inner_inputs [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -max 400 $inner_inputs
+set_input_delay {*}$outside -min 0 $inner_inputs
 
 # lookup and configuration, which cross the banks to the far copies
 set_input_delay {*}$outside -max 550 [get_ports {lkp_* cfg_*}]
-set_input_delay {*}$outside -min 10 [get_ports lkp_*]
-set_input_delay {*}$outside -min 40 [get_ports cfg_*]
+set_input_delay {*}$outside -min 0 [get_ports {lkp_* cfg_*}]
 
 # fill broadcast, which crosses the banks from the response
 set_input_delay {*}$outside -max 500 [get_ports bfill_*]
-set_input_delay {*}$outside -min 40 [get_ports bfill_*]
+set_input_delay {*}$outside -min 0 [get_ports bfill_*]
 
 # results, which cross the banks to the response
 set_output_delay {*}$outside -max 612 [get_ports res_*]
-set_output_delay {*}$outside -min 5 [get_ports res_*]
+set_output_delay {*}$outside -min 0 [get_ports res_*]
 
 # scan outputs
 set_output_delay {*}$outside -max 400 [get_ports scan_out*]

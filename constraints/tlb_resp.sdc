@@ -45,29 +45,28 @@ if {![info exists ::env(SDC_VIEW)]} {
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
-# The minimum delays are the earliest arrivals that flat timing measured at FF on the routed design,
-# less 10 ps for the levels' mean clock arrivals to move apart, in 5 ps steps and at most 40 ps. The
-# measurement was taken with this partition clocked 10 ps late at FF, which the figures here take out.
+# Minimum delays are at most 0. Where flat timing at FF found an input arriving, or the top's hold
+# falling behind an output, earlier than 10 ps after the mean clock arrival, the minimum is that
+# figure less 10 ps, in 5 ps steps (see the specification's timing budgets).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # side-band, configuration, reset and scan
-set_input_delay {*}$outside -max 400 [get_ports {rst_n scan_en scan_in* sb_* cfg_*}]
-set_input_delay {*}$outside -min 40 [get_ports {rst_n cfg_*}]
-set_input_delay {*}$outside -min 15 [get_ports sb_*]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set inner_inputs [get_ports {rst_n scan_en scan_in* sb_* cfg_*}]
+set_input_delay {*}$outside -max 400 $inner_inputs
+set_input_delay {*}$outside -min 0 $inner_inputs
 
 # bank results, which cross the banks
 set_input_delay {*}$outside -max 500 [get_ports res*_*]
-set_input_delay {*}$outside -min 10 [get_ports res*_*]
+set_input_delay {*}$outside -min 0 [get_ports res*_*]
 
 # fill broadcast, which crosses the banks
 set_output_delay {*}$outside -max 662 [get_ports bfill_*]
-set_output_delay {*}$outside -min 40 [get_ports bfill_*]
+set_output_delay {*}$outside -min 0 [get_ports bfill_*]
 
 # slot request, which crosses the banks to the front end
 set_output_delay {*}$outside -max 500 [get_ports slot_req]
-set_output_delay {*}$outside -min 40 [get_ports slot_req]
+set_output_delay {*}$outside -min 0 [get_ports slot_req]
 
 # scan outputs
 set_output_delay {*}$outside -max 400 [get_ports scan_out*]
