@@ -5,9 +5,11 @@ file mkdir $build/reports
 
 # The round is judged in the functional mode, which sign-off times at both corners. Shift paths
 # differ only in their hold, which the flow's own mode repaired before routing, and the final
-# report checks again.
+# report checks again. A level that leaves hold to this round (ECO_HOLD_REPAIR=1) is judged in the
+# flow's own mode, which times the shift paths too.
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
+set hold_here [expr {[info exists ::env(ECO_HOLD_REPAIR)] && $::env(ECO_HOLD_REPAIR)}]
+set ::env(SIGNOFF_MODE) [expr {$hold_here ? "flow" : "func"}]
 read_sdc constraints/$design.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
@@ -27,16 +29,17 @@ set target 0
 if {[info exists ::env(ECO_SETUP_TARGET)] && $::env(ECO_SETUP_TARGET) ne ""} {
     set target $::env(ECO_SETUP_TARGET)
 }
-if {$setup < $target || $hold < 0} {
-    set hold_margin $::env(HOLD_MARGIN)
+set hold_margin $::env(HOLD_MARGIN)
+set hold_target [expr {$hold_here ? $hold_margin : 0}]
+if {$setup < $target || $hold < $hold_target} {
     global_route -start_incremental
     if {$setup < $target} {
         repair_timing -setup -setup_margin [expr {max(5, $target)}] -skip_pin_swap
     } elseif {$setup < 0} {
         repair_timing -setup -setup_margin 5 -skip_pin_swap
     }
-    if {[worst_slack -min] < 0} {
-        repair_timing -hold -hold_margin $hold_margin
+    if {[worst_slack -min] < $hold_target} {
+        repair_timing -hold -hold_margin $hold_margin -hold_missed_only
     }
     detailed_placement
     check_placement -verbose

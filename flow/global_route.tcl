@@ -32,7 +32,10 @@ set hold_margin $::env(HOLD_MARGIN)
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+# GRT_HOLD_REPAIR=0 leaves hold to the ECO round on extracted parasitics.
+if {![info exists ::env(GRT_HOLD_REPAIR)] || $::env(GRT_HOLD_REPAIR)} {
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+}
 detailed_placement
 check_placement -verbose
 check_supply

@@ -27,9 +27,6 @@ tlb_resp.LAYER_ADJUSTMENTS = M3 0.15 M5 0.15
 # The hold margin is derived in the specification.
 tlb_resp.HOLD_MARGIN = 2
 tlb_resp.HOLD_CELLS = $(tlb_bank.HOLD_CELLS)
-# Hold is repaired once, on the global routes. Repaired on the placement's estimate as well, the
-# side-band and scan paths took 1,880 cells, against 1,280 repaired on the routes alone.
-tlb_resp.CTS_HOLD_REPAIR = 0
 # The miss queue's match logic ends within 6 ps of setup in the flow's own extraction, and sign-off
 # read release 1.0's response 8 ps above the flow. The ECO round takes it to 12 ps.
 tlb_resp.ECO_SETUP_TARGET = 12
