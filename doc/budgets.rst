@@ -10,8 +10,8 @@ How a budget is applied
 -----------------------
 
 A partition's constraints give every input a maximum input delay equal to its budget, and every
-output a maximum output delay equal to its budget. The minimum delays, for hold, are derived in the
-specification (Timing budgets) from flat timing of release 1.0; before release 1.1 they were 0. The delays count from
+output a maximum output delay equal to its budget. The minimum delays, for hold, are 0, or below 0
+at the response's L2 TLB and east-edge ports, as the specification derives them (Timing budgets). The delays count from
 the clock pin of the partition's register whose arrival lies nearest the mean of all its registers,
 so a budget means the same at every level once the trees are balanced to one mean arrival. An input
 budget is the latest arrival at the pin after the launching edge. An output budget is what lies

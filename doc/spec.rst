@@ -414,48 +414,47 @@ delay. ``fill_ready`` takes 39 ps of port buffer and wire behind the response's 
 302 ps, because the top spends up to 78 ps between the response's pins and its own east ports;
 aligning those ports with the response's pins would give that time back.
 
-Minimum budgets. Each partition port also has a minimum delay, for hold. For an input it is the
-earliest arrival at the pin, and for an output what the top adds behind the pin before its own hold
-check, both counted from the partition's mean clock arrival. The figures come from flat timing of the
-routed release 1.0 at FF (``make hold-census``, which lists every partition pin), less 10 ps, which is
-how far apart the levels' mean arrivals may move, in 5 ps steps and at most 40 ps. The response's were
-measured while it was clocked 10 ps late at FF, which is taken out. Scan ports keep 0, because the
-chain links between levels are hold-fixed in the top.
+Minimum budgets. Each partition port also has a minimum delay, for hold: for an input the earliest
+arrival at the pin, for an output what the top adds behind the pin before its own hold check, both
+counted from the partition's mean clock arrival. Sign-off holds every minimum at or below 0, so a
+partition pads the paths from its inputs as if data could arrive with the mean clock edge, although
+flat timing of release 1.0 at FF found 11 to 104 ps of hold slack on them before padding. Where flat
+timing found an earlier arrival, or a later hold requirement behind an output, than 10 ps after the
+mean arrival (10 ps being how far apart the levels' mean arrivals may move), the minimum is that
+figure less 10 ps, in 5 ps steps. The response's figures were measured while it was clocked 10 ps
+late at FF, which is taken out. Only the response's ports to and from the L2 TLB and the east edge
+fall under this rule:
 
-=================================== ============ ================= ==========
-Pins                                Direction    Measured (ps)     Minimum (ps)
-=================================== ============ ================= ==========
-bank ``lkp_*``                      in           20.1              10
-bank ``cfg_*``                      in           68.1              40
-bank ``rst_n``                      in           31.0              20
-bank ``bfill_*``                    in           52.5              40
-bank ``res_*``                      out          18.0              5
-response ``res0_*`` to ``res3_*``   in           13.6              10
-response ``sb_*``                   in           17.0 (+10)        15
-response ``cfg_*``, ``rst_n``       in           55.2 (+10)        40
-response ``fill_*``, ``miss_ready`` in           -14.1 (+10)       -15
-response ``bfill_*``, ``slot_req``  out          60.9 (-10)        40
-response ``rsp_*``                  out          15.5 (-10)        -5
-response ``miss_*``, ``fill_ready`` out          16.1 (-10)        -5
-=================================== ============ ================= ==========
+=================================== ============ =================== ============
+Pins                                Direction    Measured at FF (ps) Minimum (ps)
+=================================== ============ =================== ============
+response ``fill_*``, ``miss_ready`` in           -14.1, +10          -15
+response ``rsp_*``                  out          15.5, -10           -5
+response ``miss_*``, ``fill_ready`` out          16.1, -10           -5
+every other port                    both         over 10             0
+=================================== ============ =================== ============
 
-Before release 1.1 every minimum was 0. Against an input launched at the mean arrival with no delay,
-each partition padded every path from its input pins, although flat timing showed up to 90 ps of
-hold slack on them without padding.
+For an output the measured figure is the top's hold requirement counted back to the pin, so a later
+requirement means a smaller figure. Scan ports keep 0, because the chain links between levels are
+hold-fixed in the top.
 
 Hold margins. Hold is repaired at FF to 2 ps over the 8 ps uncertainty at every level. The margin
 covers what the repair does not see, as release 1.0 measured it:
 
-- Extraction. The repair runs on the tree's and the global routes' estimates. Between the repair and
-  sign-off's extraction the bank and the response lost 1.6 ps of hold (repaired to 15.0 and 10.0 ps,
-  signed off at 13.4 and 8.4 ps), and the flow's own extraction of the routed top read 0.4 ps more than
-  sign-off's (5.5 against 5.1 ps).
+- Extraction. Between the repair and sign-off's extraction the bank and the response lost 1.6 ps of
+  hold (repaired to 15.0 and 10.0 ps, signed off at 13.4 and 8.4 ps), and the flow's own extraction
+  of the routed top read 0.4 ps more than sign-off's (5.5 against 5.1 ps).
 - The spread of arrivals across levels. A partition's own paths see the same tree alone and in flat
-  timing, so the spread reaches only paths across a partition's pins, and the minimum budgets carry
-  it there (10 ps).
+  timing, so the spread reaches only paths across a partition's pins, which the minimum budgets
+  cover.
 
-So the margin is 1.6 + 0.4 = 2.0 ps. A routed level whose hold still misses is repaired in the ECO
-round. Sign-off then ends each level within a few ps of 0, where release 1.0 kept 5 to 13 ps.
+So the margin is 1.6 + 0.4 = 2.0 ps, and the repair spends it and no more: it pads only the ends that
+miss the margin, and none for crosstalk or variation of its own. The partitions repair on the
+tree's estimate and on the global routes. The top repairs only in the ECO round, on the extracted
+routes. On a path from a west port at FF, the global routes' estimate puts the reference register's
+clock at 191 ps and the wave register's at 233 ps, where the extracted routes give 181 and 214 ps.
+Repaired on such estimates, the top took 7,700 to 10,100 cells; on the extracted routes, 3,200
+(run r9).
 
 Power plan and IR drop
 ----------------------
