@@ -52,10 +52,11 @@ tlb_top.LAYER_ADJUSTMENTS = M2 0.10 M3 0.15 M4 0.10 M5 0.15 M6 0.10 M7 0.15
 # Global routing ends with four or five edges of the north band above bank 0 one track over the
 # held-back room (a tenth of each layer), never over the real tracks, and detailed routing closes
 # there without a violation (run r7). Less held back on M2, M4 and M6 only moved those edges (one
-# to four of them), so the check allowed ten such tracks. The edges lie in the front end and the
-# north band, not in the channels, and come before any hold cell: with hold repaired only in the ECO
-# round the first route still ends 11 tracks over and the last 13 (run r9). The check allows fifteen.
-tlb_top.OVERFLOW_ALLOWANCE = 15
+# to four of them), so the check allows ten such tracks. It stays with fewer hold cells in the
+# channels, because the edges lie in the front end and the north band and come before any hold cell:
+# with hold repaired only in the ECO round the first route ends 7 tracks over at 6 threads, and 11 in
+# a trial at 4 threads (run r9).
+tlb_top.OVERFLOW_ALLOWANCE = 10
 
 # The repair after the first global route leaves the buses over the banks unbuffered (see the hook).
 tlb_top.GRT_HOOK = tools/grt_top.tcl
