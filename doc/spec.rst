@@ -438,23 +438,25 @@ For an output the measured figure is the top's hold requirement counted back to 
 requirement means a smaller figure. Scan ports keep 0, because the chain links between levels are
 hold-fixed in the top.
 
-Hold margins. Hold is repaired at FF to 2 ps over the 8 ps uncertainty at every level. The margin
-covers what the repair does not see, as release 1.0 measured it:
+Hold margins. Hold is repaired at FF to a margin over the 8 ps uncertainty, 2 ps in the partitions
+and 3 ps at the top. The margin covers what the repair does not see:
 
-- Extraction. Between the repair and sign-off's extraction the bank and the response lost 1.6 ps of
-  hold (repaired to 15.0 and 10.0 ps, signed off at 13.4 and 8.4 ps), and the flow's own extraction
-  of the routed top read 0.4 ps more than sign-off's (5.5 against 5.1 ps).
-- The spread of arrivals across levels. A partition's own paths see the same tree alone and in flat
-  timing, so the spread reaches only paths across a partition's pins, which the minimum budgets
-  cover.
+- The partitions repair on the tree's estimate and on the global routes. Between that repair and
+  sign-off's extraction, release 1.0's bank and response lost 1.6 ps of hold (repaired to 15.0 and
+  10.0 ps, signed off at 13.4 and 8.4 ps), and the flow's own extraction of a routed level read up to
+  0.4 ps more than sign-off's (the top: 5.5 against 5.1 ps), so their margin is 1.6 + 0.4 = 2.0 ps.
+- The top repairs only in the ECO round, on its own extraction of the routed top, which read hold
+  2.7 ps above sign-off's on the first such top (2.0 against -0.7 ps, run r9), so its margin is 3 ps.
+- The spread of arrivals across levels is not in the margin. A partition's own paths see the same
+  tree alone and in flat timing, so the spread reaches only paths across a partition's pins, which
+  the minimum budgets cover.
 
-So the margin is 1.6 + 0.4 = 2.0 ps, and the repair spends it and no more: it pads only the ends that
-miss the margin, and none for crosstalk or variation of its own. The partitions repair on the
-tree's estimate and on the global routes. The top repairs only in the ECO round, on the extracted
-routes. On a path from a west port at FF, the global routes' estimate puts the reference register's
-clock at 191 ps and the wave register's at 233 ps, where the extracted routes give 181 and 214 ps.
-Repaired on such estimates, the top took 7,700 to 10,100 cells; on the extracted routes, 3,200
-(run r9).
+The repair spends the margin and no more: it pads only the ends that miss it, and none for crosstalk
+or variation of its own. The top repairs in the ECO round because its estimates before routing do
+not place its clocks as the routes do. On a path from a west port at FF, the global routes' estimate
+puts the reference register's clock at 191 ps and the wave register's at 233 ps, where the extracted
+routes give 181 and 214 ps. Repaired on such estimates, the top took 7,700 to 10,100 cells; on the
+extracted routes, about 3,000 (run r9).
 
 Power plan and IR drop
 ----------------------

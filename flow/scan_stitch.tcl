@@ -304,6 +304,8 @@ foreach inst [$block getInsts] {
 # rebuilt some of them. An input whose loads are not all buffers, and an output whose driver is
 # not a buffer, gets a new one; the buffers that placement put on the others are kept as they are.
 # A partition's pin counts as logic, since its own port buffer lies inside it; an SRAM's pin does not.
+# An input that reaches a partition's pin gets a strong buffer: behind a small one, the response's
+# L2 TLB inputs took a second buffer from repair and missed the top's setup target by 18 ps.
 set input_buffers {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -325,7 +327,11 @@ foreach bterm [$block getBTerms] {
             foreach load $loads { set_dont_touch [get_cells [$load getName]] }
             continue
         }
-        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
+        set cell BUFx2_ASAP7_75t_L
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} { set cell BUFx6f_ASAP7_75t_L }
+        }
+        set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
             -buffer_name input_buffer]
         set_dont_touch $buffer
         lappend input_buffers $buffer
