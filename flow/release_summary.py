@@ -118,6 +118,18 @@ def selftest_count(text):
     return failed == 0 and passed > 0, f"{passed} bad inputs caught, {failed} missed"
 
 
+def hold_count(text):
+    found = re.findall(r"^hold count: (\d+) of (\d+) levels pass$", text, re.M)
+    if not found:
+        raise Miss("no 'hold count:' line in the log")
+    passed, count = (int(number) for number in found[-1])
+    levels = re.findall(r"^hold count (\S+): (?:PASS|FAIL)[^,]*(?:, over the limit)?, (\d+) hold buffers against (\d+)", text, re.M)
+    if len(levels) != count:
+        raise Miss(f"{len(levels)} level lines in the log for {count} levels")
+    figure = ", ".join(f"{level} {number} (at most {limit})" for level, number, limit in levels)
+    return passed == count and count > 0, f"hold buffers: {figure}"
+
+
 FLOORPLAN_PICKS = [("die outline", "die"), ("SLVT share of cells", "SLVT")]
 
 CHECKS = {
@@ -138,6 +150,8 @@ CHECKS = {
     "xcheck-gate-bank-selftest": verdict_line(r"^(XCHECK SELFTEST (PASS|FAIL).*)$", r"^XCHECK SELFTEST PASS"),
     "check-selftest": selftest_count,
     "handoff": handoff,
+    "hold-count": hold_count,
+    "hold-count-checks": selftest_count,
 }
 
 
