@@ -90,7 +90,8 @@ grt-$(1): cts-$(1)
 		env $$(call level_env,$(1)) $$(if $$($(1).LAYER_ADJUSTMENTS),LAYER_ADJUSTMENTS="$$($(1).LAYER_ADJUSTMENTS)") \
 		$$(if $$($(1).GRT_HOOK),GRT_HOOK=$$($(1).GRT_HOOK)) $$(if $$($(1).HOLD_CELLS),HOLD_CELLS="$$($(1).HOLD_CELLS)") \
 		$$(if $$($(1).OVERFLOW_ALLOWANCE),OVERFLOW_ALLOWANCE=$$($(1).OVERFLOW_ALLOWANCE)) \
-		$$(if $$($(1).GRT_HOLD_REPAIR),GRT_HOLD_REPAIR=$$($(1).GRT_HOLD_REPAIR)) $$(PNR_RUN) flow/global_route.tcl)
+		$$(if $$($(1).GRT_HOLD_REPAIR),GRT_HOLD_REPAIR=$$($(1).GRT_HOLD_REPAIR)) \
+		$$(if $$($(1).SETUP_MARGIN),SETUP_MARGIN=$$($(1).SETUP_MARGIN)) $$(PNR_RUN) flow/global_route.tcl)
 
 route-$(1): grt-$(1)
 	$$(call stage,$(1),route,$(BUILD)/$(1)/5_1_grt.odb $$(ROUTE_SCRIPTS) flow/detail_route.tcl $$($(1).ROUTE_HOOK) \
@@ -103,7 +104,8 @@ eco-$(1): route-$(1)
 	$$(call stage,$(1),eco,$(BUILD)/$(1)/5_2_route.odb $$(ROUTE_SCRIPTS) flow/eco.tcl constraints/$(1).sdc,\
 		env $$(call level_env,$(1)) $$(if $$($(1).HOLD_CELLS),HOLD_CELLS="$$($(1).HOLD_CELLS)") \
 		$$(if $$($(1).ECO_SETUP_TARGET),ECO_SETUP_TARGET=$$($(1).ECO_SETUP_TARGET)) \
-		$$(if $$($(1).ECO_HOLD_REPAIR),ECO_HOLD_REPAIR=$$($(1).ECO_HOLD_REPAIR)) $$(PNR_RUN) flow/eco.tcl)
+		$$(if $$($(1).ECO_HOLD_REPAIR),ECO_HOLD_REPAIR=$$($(1).ECO_HOLD_REPAIR)) \
+		$$(if $$($(1).AREA_PER_PERIOD),AREA_PER_PERIOD=$$($(1).AREA_PER_PERIOD)) $$(PNR_RUN) flow/eco.tcl)
 
 final-$(1): eco-$(1)
 	$$(call stage,$(1),final,$(BUILD)/$(1)/5_3_eco.odb $$(ROUTE_SCRIPTS) flow/final.tcl flow/final_report.tcl \

@@ -22,7 +22,15 @@ foreach {scene corner} {slow SS fast FF} {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 
 # HOLD_CELLS frees the delay cells that the fractional-drive ban covers, so that hold repair needs
-# fewer cells where it pads thousands of paths.
-if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
-    unset_dont_use $::env(HOLD_CELLS)
+# fewer cells where it pads thousands of paths. They are freed for hold repair alone: setup repair
+# took them as buffers too, and one drove three loads at 114 ps of slew on the top's worst path.
+proc repair_hold {margin args} {
+    set cells [expr {[info exists ::env(HOLD_CELLS)] ? $::env(HOLD_CELLS) : ""}]
+    if {$cells ne ""} {
+        unset_dont_use $cells
+    }
+    repair_timing -hold -hold_margin $margin -hold_missed_only {*}$args
+    if {$cells ne ""} {
+        set_dont_use $cells
+    }
 }

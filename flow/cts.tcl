@@ -148,7 +148,7 @@ repair_timing -setup
 # 10,000 hold buffers, over the repair's default cap of a fifth of the cells.
 # CTS_HOLD_REPAIR=0 leaves hold to the repair on the global routes.
 if {![info exists ::env(CTS_HOLD_REPAIR)] || $::env(CTS_HOLD_REPAIR)} {
-    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent 40
+    repair_hold $hold_margin -max_buffer_percent 40
 }
 detailed_placement
 check_placement -verbose

@@ -33,13 +33,17 @@ set hold_margin $::env(HOLD_MARGIN)
 set hold_target [expr {$hold_here ? $hold_margin : 0}]
 if {$setup < $target || $hold < $hold_target} {
     global_route -start_incremental
+    # AREA_PER_PERIOD lets the repair spend more area for a share of the period than it would.
+    if {[info exists ::env(AREA_PER_PERIOD)] && $::env(AREA_PER_PERIOD) ne ""} {
+        set_opt_config -area_per_period $::env(AREA_PER_PERIOD)
+    }
     if {$setup < $target} {
         repair_timing -setup -setup_margin [expr {max(5, $target)}] -skip_pin_swap
     } elseif {$setup < 0} {
         repair_timing -setup -setup_margin 5 -skip_pin_swap
     }
     if {[worst_slack -min] < $hold_target} {
-        repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+        repair_hold $hold_margin
     }
     detailed_placement
     check_placement -verbose

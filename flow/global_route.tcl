@@ -31,10 +31,15 @@ if {[info exists ::env(GRT_HOOK)] && $::env(GRT_HOOK) ne ""} {
 set hold_margin $::env(HOLD_MARGIN)
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+# SETUP_MARGIN: setup slack (ps) that the repair on the global routes aims to keep in hand.
+set setup_margin 0
+if {[info exists ::env(SETUP_MARGIN)] && $::env(SETUP_MARGIN) ne ""} {
+    set setup_margin $::env(SETUP_MARGIN)
+}
+repair_timing -setup -setup_margin $setup_margin
 # GRT_HOLD_REPAIR=0 leaves hold to the ECO round on extracted parasitics.
 if {![info exists ::env(GRT_HOLD_REPAIR)] || $::env(GRT_HOLD_REPAIR)} {
-    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    repair_hold $hold_margin
 }
 detailed_placement
 check_placement -verbose
