@@ -76,9 +76,10 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_output_delay {*}$outside -max 480 [get_ports rsp_*]
 set_output_delay {*}$outside -min -5 [get_ports rsp_*]
 
-# L2 TLB side: the top's 445 ps and its buffers and wires to the east edge
+# L2 TLB side: the top's 445 ps, its port buffer (20 ps), and the 28 ps by which the derates put the
+# top's reference register late against this partition's registers, with a margin
 set l2_inputs [get_ports {miss_ready fill_valid fill_vpn* fill_asid* fill_size* fill_ppn* fill_perm* fill_attr*}]
-set_input_delay {*}$outside -max 500 $l2_inputs
+set_input_delay {*}$outside -max 510 $l2_inputs
 set_input_delay {*}$outside -min -15 $l2_inputs
 set_output_delay {*}$outside -max 560 [get_ports {miss_valid miss_vpn* miss_asid*}]
 set_output_delay {*}$outside -min -5 [get_ports {miss_valid miss_vpn* miss_asid*}]

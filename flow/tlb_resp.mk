@@ -24,12 +24,19 @@ tlb_resp.INPUT_BUFFER_PADDING = 2
 # back for detailed routing, one to five edges there overflowed by a track; with M3 alone lowered,
 # one still did. With 15% held back on both, global routing fits before and after repair.
 tlb_resp.LAYER_ADJUSTMENTS = M3 0.15 M5 0.15
+# With the L2 TLB inputs' budget at 510 ps, the first global route ends with one edge of the north
+# band one track over the held-back room (run r9), which detailed routing closes.
+tlb_resp.OVERFLOW_ALLOWANCE = 2
 # The hold margin is derived in the specification.
 tlb_resp.HOLD_MARGIN = 2
 tlb_resp.HOLD_CELLS = $(tlb_bank.HOLD_CELLS)
-# The miss queue's match logic ends within 6 ps of setup in the flow's own extraction, and sign-off
-# read release 1.0's response 8 ps above the flow. The ECO round takes it to 12 ps.
-tlb_resp.ECO_SETUP_TARGET = 12
+# The repair on the global routes keeps 20 ps of setup in hand, and the ECO round aims at 20 ps and
+# may spend ten times the area share for a share of the period. Repaired to 0 ps there, the response
+# came out of the ECO round at 8 to 13 ps in the flow's own extraction (sign-off +15.5 ps, below
+# release 1.0's +16.8 ps, run r9).
+tlb_resp.SETUP_MARGIN = 20
+tlb_resp.ECO_SETUP_TARGET = 20
+tlb_resp.AREA_PER_PERIOD = 10
 
 # VIEWS
 # The abstract keeps the wires within 0.25 um of the edge as drawn (see flow/abstract.tcl).
