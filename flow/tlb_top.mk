@@ -31,6 +31,11 @@ tlb_top.SCAN_DOMAINS = clk 0 7 pclk 8 8
 tlb_top.SCAN_ORDER = gate
 
 # CLOCK TREE
+# The tree is built of BUFx8 and BUFx12 alone. With BUFx4 as well, the branches through BUFx4 slowed
+# more from FF to SS than the rest: the levels' mean arrivals lay 15 ps apart at SS where they lay 8
+# ps apart at FF, and the top's clock gates up to 13 ps apart at SS. With the two larger cells they
+# lie within 6 ps at SS and 4 ps at FF (run r9).
+tlb_top.CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # The hold margin is derived in the specification. The response is no longer clocked late: its
 # outputs now carry their own minimum budget, so their hold is met inside it.
 tlb_top.HOLD_MARGIN = 3
@@ -49,14 +54,10 @@ tlb_top.HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
 # keeps back elsewhere. The 139 tracks still over in the front end and the north band, on M2, M4 and
 # M6, were over the held-back room only, with free tracks on every edge.
 tlb_top.LAYER_ADJUSTMENTS = M2 0.10 M3 0.15 M4 0.10 M5 0.15 M6 0.10 M7 0.15
-# Global routing ends with four or five edges of the north band above bank 0 one track over the
-# held-back room (a tenth of each layer), never over the real tracks, and detailed routing closes
-# there without a violation (run r7). Less held back on M2, M4 and M6 only moved those edges (one
-# to four of them), so the check allows ten such tracks. It stays with fewer hold cells in the
-# channels, because the edges lie in the front end and the north band and come before any hold cell:
-# with hold repaired only in the ECO round the first route ends 7 tracks over at 6 threads, and 11 in
-# a trial at 4 threads (run r9).
-tlb_top.OVERFLOW_ALLOWANCE = 10
+# Global routing used to end with a few edges of the north band one track over the held-back room (a
+# tenth of each layer), and the check allowed ten such tracks (run r7). With hold repaired only in the
+# ECO round and a tree of two buffer sizes, neither global route overflows (run r9), so no allowance
+# is given.
 
 # The repair after the first global route leaves the buses over the banks unbuffered (see the hook).
 tlb_top.GRT_HOOK = tools/grt_top.tcl
