@@ -90,9 +90,9 @@ Ports                     Dir  Budget  Derivation                        Measure
 ``cfg_*``                 in   400 ps  one-cycle default                 336 to 360; r6 231          +16.0      +14.8
 ``rst_n``                 in   400 ps  one-cycle default                 336 to 360; r6 252          +140.4     +34.5
 ``scan_in``               in   400 ps  one-cycle default                 not measured                +277.4     +24.6
-``miss_ready``,           in   500 ps  the top's 445 ps, and the         455 to 465; r6 456          +17.1      +14.4
-``fill_*`` inputs                      buffers and wires to the east
-                                       edge
+``miss_ready``,           in   510 ps  the top's 445 ps, its port        455 to 465; r6 456          +17.1      +14.4
+``fill_*`` inputs                      buffer (20 ps) and the derates
+                                       against its reference (28 ps)
 ``rst_n_async``           in   889 ps  one period, no hold check: it     not measured                +188.8     none
                                        only forces three outputs low
 ``bfill_*``               out  662 ps  889 - 200 - 27, 200 ps left to    74 to 108 inside;           +43.1      +40.9

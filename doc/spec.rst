@@ -293,11 +293,14 @@ stays 0. The benches assert it (``tlb_scan_enable_check``).
 
 Clock trees. Each partition builds its own tree, and its timing views carry the insertion delay to its
 registers (about 200 ps at SS). The top's tree takes the partitions' clock pins as sinks with that
-delay, so they are fed about 220 ps before the top's registers, and the registers of every level
-meet at one mean arrival. The response is clocked with the rest. Its outputs reach the east ports
-through their port buffers alone, and their minimum budget (below) makes the response meet their hold
-at the top's ports inside itself, so no level is clocked late on purpose.
-The SRAMs are taken off the bank's tree and hung on its register tree, each by a buffer of its own.
+delay, so they are fed about 220 ps before the top's registers, and the registers of every level meet at
+one mean arrival. The response is clocked with the rest. Its outputs reach the east ports through their
+port buffers alone, and their minimum budget (below) makes the response meet their hold at the top's
+ports inside itself, so no level is clocked late on purpose. The SRAMs are taken off the bank's tree and
+hung on its register tree, each by a buffer of its own. The top's tree is built of ``BUFx8_ASAP7_75t_L``
+and ``BUFx12_ASAP7_75t_L`` alone, so that its branches slow alike from FF to SS: with
+``BUFx4_ASAP7_75t_L`` among them, the branches through it put the levels' mean arrivals 15 ps apart at
+SS where they lay 8 ps apart at FF.
 
 Scan
 ----
@@ -399,7 +402,7 @@ bank ``res_*``                      out          162 to 169 inside 612
 response ``res0_*`` to ``res3_*``   in           382 to 390        500
 response ``sb_*``                   in           198 to 246        400
 response ``cfg_*``, ``rst_n``       in           336 to 360        400
-response ``fill_*``, ``miss_ready`` in           455 to 465        500
+response ``fill_*``, ``miss_ready`` in           455 to 465        510
 response ``bfill_*``                out          74 to 108 inside  662
 response ``slot_req``               out          371 to 468 out    500
 response ``rsp_*``                  out          442 to 443 out    480
@@ -410,7 +413,9 @@ response ``fill_ready``             out          484 out           490
 "Inside" is the arrival at the pin from inside the partition, and "out" is the time the top spends
 behind the pin, without the 27 ps setup uncertainty, which the partition's SDC adds to each output
 delay. ``fill_ready`` takes 39 ps of port buffer and wire behind the response's pin and the top's
-445 ps, so its budget is 490 ps. Scan ports take 400 ps both ways. The ``miss_*`` outputs leave the response only
+445 ps, so its budget is 490 ps. The L2 TLB inputs reach the response 445 ps after the top's reference
+register, plus 20 ps of port buffer, and the derates put that register 28 ps late against the
+response's registers at SS, so their budget is 510 ps, not 500. Scan ports take 400 ps both ways. The ``miss_*`` outputs leave the response only
 302 ps, because the top spends up to 78 ps between the response's pins and its own east ports;
 aligning those ports with the response's pins would give that time back.
 
