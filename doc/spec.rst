@@ -444,14 +444,17 @@ requirement means a smaller figure. Scan ports keep 0, because the chain links b
 hold-fixed in the top.
 
 Hold margins. Hold is repaired at FF to a margin over the 8 ps uncertainty, 2 ps in the partitions
-and 3 ps at the top. The margin covers what the repair does not see:
+and 6 ps at the top. The margin covers what the repair does not see:
 
 - The partitions repair on the tree's estimate and on the global routes. Between that repair and
   sign-off's extraction, release 1.0's bank and response lost 1.6 ps of hold (repaired to 15.0 and
   10.0 ps, signed off at 13.4 and 8.4 ps), and the flow's own extraction of a routed level read up to
   0.4 ps more than sign-off's (the top: 5.5 against 5.1 ps), so their margin is 1.6 + 0.4 = 2.0 ps.
-- The top repairs only in the ECO round, on its own extraction of the routed top, which read hold
-  2.7 ps above sign-off's on the first such top (2.0 against -0.7 ps, run r9), so its margin is 3 ps.
+- The top repairs only in the ECO round, on its own extraction of the routed top. On its register
+  paths that extraction read hold up to 3.5 ps above sign-off's (3.0 against -0.5 ps, run r9). Flat
+  timing also counts the west ports' budgets from the mean arrival of every level's registers, which
+  put their reference register 2.1 ps earlier at FF than the top alone does. So the top's margin is
+  3.5 + 2.1 = 5.6 ps, 6 ps in whole ps.
 - The spread of arrivals across levels is not in the margin. A partition's own paths see the same
   tree alone and in flat timing, so the spread reaches only paths across a partition's pins, which
   the minimum budgets cover.

@@ -38,7 +38,7 @@ tlb_top.SCAN_ORDER = gate
 tlb_top.CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # The hold margin is derived in the specification. The response is no longer clocked late: its
 # outputs now carry their own minimum budget, so their hold is met inside it.
-tlb_top.HOLD_MARGIN = 3
+tlb_top.HOLD_MARGIN = 6
 # Hold is repaired once, in the ECO round on the extracted routes. The tree's and the global routes'
 # estimates put the wave register's clock 40 ps after the input ports' reference register at FF,
 # where the extracted routes put it 33 ps after, and repair on them took 7,700 to 10,100 cells; on the
