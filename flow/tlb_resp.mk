@@ -24,9 +24,6 @@ tlb_resp.INPUT_BUFFER_PADDING = 2
 # back for detailed routing, one to five edges there overflowed by a track; with M3 alone lowered,
 # one still did. With 15% held back on both, global routing fits before and after repair.
 tlb_resp.LAYER_ADJUSTMENTS = M3 0.15 M5 0.15
-# With the L2 TLB inputs' budget at 510 ps, the first global route ends with one edge of the north
-# band one track over the held-back room (run r9), which detailed routing closes.
-tlb_resp.OVERFLOW_ALLOWANCE = 2
 # The hold margin is derived in the specification.
 tlb_resp.HOLD_MARGIN = 2
 tlb_resp.HOLD_CELLS = $(tlb_bank.HOLD_CELLS)
