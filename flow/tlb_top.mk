@@ -34,7 +34,9 @@ tlb_top.SCAN_ORDER = gate
 # The tree is built of BUFx8 and BUFx12 alone. With BUFx4 as well, the branches through BUFx4 slowed
 # more from FF to SS than the rest: the levels' mean arrivals lay 15 ps apart at SS where they lay 8
 # ps apart at FF, and the top's clock gates up to 13 ps apart at SS. With the two larger cells they
-# lie within 6 ps at SS and 4 ps at FF (run r9).
+# lay within 6 ps at SS and 4 ps at FF in a trial at four threads, and within 14.5 ps at SS and 6.9
+# ps at FF in the final build at six (run r9): the tree reaches banks 2 and 3 about 10 ps after banks
+# 0 and 1 at SS.
 tlb_top.CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # The hold margin is derived in the specification. The response is no longer clocked late: its
 # outputs now carry their own minimum budget, so their hold is met inside it.
