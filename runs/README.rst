@@ -302,11 +302,45 @@ the placed cell area without macros; utilization counts cells, taps and macros o
      - 0
      - 50,191 routed, 7,837, 80.9% with partitions
      - `rel1-release.rst`_
+   * - r9
+     - 8878938
+     - tlb_bank
+     - whole sign-off: PASS (hold repaired to a 2 ps margin, ends that miss it only)
+     - +23.4
+     - 0
+     - +1.0
+     - none
+     - 0
+     - 13,972 routed, 2,118
+     - `r9-hold-and-clock.rst`_
+   * - r9
+     - 8878938
+     - tlb_resp
+     - whole sign-off: PASS (not clocked late; L2 TLB inputs at 510 ps)
+     - +25.0
+     - 0
+     - +2.3
+     - none, no allowance
+     - 0
+     - 24,134 routed, 3,369
+     - `r9-hold-and-clock.rst`_
+   * - r9
+     - 8878938
+     - tlb_top
+     - whole sign-off: PASS (tree of BUFx8 and BUFx12, hold repaired in the ECO round to 6 ps)
+     - +45.4
+     - 0
+     - +1.8
+     - none, no allowance
+     - 0
+     - 42,770 routed, 7,571
+     - `r9-hold-and-clock.rst`_
 
 .. _r4-partitions-signoff.rst: r4-partitions-signoff.rst
 .. _r7-closure.rst: r7-closure.rst
 .. _r8-eco.rst: r8-eco.rst
 .. _rel1-release.rst: rel1-release.rst
+.. _r9-hold-and-clock.rst: r9-hold-and-clock.rst
 .. _r7-ir-split.rst: r7-ir-split.rst
 .. _r6-tlb_top-signoff.rst: r6-tlb_top-signoff.rst
 .. _r5-tlb_top-first-route.rst: r5-tlb_top-first-route.rst
