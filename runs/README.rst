@@ -335,6 +335,17 @@ the placed cell area without macros; utilization counts cells, taps and macros o
      - 0
      - 42,770 routed, 7,571
      - `r9-hold-and-clock.rst`_
+   * - t1
+     - 9fd4bd2
+     - tlb_top
+     - trial, routed, not signed off: BUFx4 ahead of the response's and banks 0 and 1's clock pins; means 20.4 ps apart at SS, dropped
+     - +39.0 (flat)
+     - 0
+     - +1.0 (flat)
+     - none
+     - 0
+     - 3,048 hold cells
+     - `r9-hold-and-clock.rst`_
 
 .. _r4-partitions-signoff.rst: r4-partitions-signoff.rst
 .. _r7-closure.rst: r7-closure.rst

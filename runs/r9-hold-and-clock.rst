@@ -148,9 +148,28 @@ met. The levels' means lie within 6.9 ps at FF (met) and 14.5 ps at SS (target 1
 ps). The cause is in the top's tree: it reaches banks 2 and 3 10 ps after banks 0 and 1 at SS
 (7 ps at FF), and the response 4 ps before banks 0 and 1. The tree builder balances to within its
 20 ps skew target, and the trial at four threads and the final build at six placed the banks'
-branches differently. Not tried: a buffer ahead of the clock pins of the response and banks 0 and 1
-(about 15 ps at SS and 10 at FF, as release 1.0's response had), which would put the means within
-about 10 ps at SS, and a tighter skew target for the tree.
+branches differently.
+
+A fourth attempt, trial t1, put a BUFx4 ahead of the clock pins of the response and banks 0 and 1
+(``tlb_top.CLOCK_DELAYS`` on the command line, the final build's partitions, the top built again to
+GDS, its parasitics by ``signoff run --only parasitics`` and ``make flat-timing``), expecting the 15
+ps at SS and 10 at FF that release 1.0's response had from it. The cell added 26 ps at SS and 15
+ps at FF in front of a partition's pin, and the tree, built again, moved too:
+
+=========== ============ ============
+Registers   Mean, SS     Mean, FF
+=========== ============ ============
+tlb_top     336.9        199.4
+bank 0, 1   357.0, 357.3 209.7, 209.9
+bank 2, 3   340.0        201.6, 201.5
+tlb_resp    356.8        209.8
+=========== ============ ============
+
+The means lay 20.4 ps apart at SS and 10.5 at FF, and the whole design's arrivals over 36.7 ps at
+SS (limit 35) and 24.0 ps at FF; flat timing passed (setup +39.0, hold +1.0 ps), with 3,048 hold
+cells at the top. It was dropped. A step of about 10 ps at SS is below the delay of any buffer in
+front of a pin, so the means have to be balanced inside the top's tree (a tighter skew target, or
+the banks' branches built alike); that has not been tried.
 
 Before and after
 ----------------
@@ -188,10 +207,19 @@ The whole sign-off runs' last lines::
     SIGNOFF PASS tlb_resp: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS tlb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+``make handoff`` on the same build wrote every level's views and passed its 18 read-back checks
+(the top's hand-off timing: setup +48.4 ps at SS, hold +3.2 ps at FF, mode func); the integration notes still give
+release 1.0's hand-off figures.
+
 On the same build: ``make flat-timing`` (0 of 4 sessions fail), ``make scan-shift-tlb_bank``,
 ``-tlb_resp`` and ``-tlb_top`` (2, 3 and 20 chains shift), ``make xcheck-gate`` (10 control outputs
 known), ``make ir-sum``, ``make check-buses`` and ``make check-final-LEVEL`` at every level pass, and
 ``make hold-count`` passes at every level (257, 1,103 and 3,023 against 935, 1,680 and 3,930).
+
+A clean clone of 5f026a1 (the same flow, constraints and RTL as 8878938) rebuilt every level to
+GDS in an empty build folder; the SHA-256 sums of the three ``6_final.gds`` equal the final build's
+(``2b8ae9bd``, ``9027a3b6`` and ``c36af2d2`` for bank, response and top). No sign-off ran on that
+clone.
 
 The census of the final build (``make hold-census``):
 
