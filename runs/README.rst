@@ -346,6 +346,17 @@ the placed cell area without macros; utilization counts cells, taps and macros o
      - 0
      - 3,048 hold cells
      - `r9-hold-and-clock.rst`_
+   * - t2
+     - 45da641
+     - every level
+     - trial, routed, not signed off: the tree's skew target at 8 ps; every GDS equal to r9's, dropped
+     - +39.0 (flat)
+     - 0
+     - +1.0 (flat)
+     - none
+     - 0
+     - as r9
+     - `r9-hold-and-clock.rst`_
 
 .. _r4-partitions-signoff.rst: r4-partitions-signoff.rst
 .. _r7-closure.rst: r7-closure.rst

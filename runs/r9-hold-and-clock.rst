@@ -168,8 +168,15 @@ tlb_resp    356.8        209.8
 The means lay 20.4 ps apart at SS and 10.5 at FF, and the whole design's arrivals over 36.7 ps at
 SS (limit 35) and 24.0 ps at FF; flat timing passed (setup +39.0, hold +1.0 ps), with 3,048 hold
 cells at the top. It was dropped. A step of about 10 ps at SS is below the delay of any buffer in
-front of a pin, so the means have to be balanced inside the top's tree (a tighter skew target, or
-the banks' branches built alike); that has not been tried.
+front of a pin.
+
+A fifth attempt, trial t2, built every level again with the tree's skew target at 8 ps in place of
+20 (``clock_tree_synthesis -max_skew 8``, a local edit of ``flow/cts.tcl`` in a scratch clone, not
+committed). Every GDS came out equal to the final build's, and so did the clock report: the tree
+builder keeps 47 ps of its target back for legalizing and routing, and reports that this takes up
+the whole 8 ps limit (CTS-0911; it names about 57 ps as a limit that leaves room), so a target
+below that changes nothing. The means have to be balanced inside the top's tree by other means,
+such as the banks' branches built alike; that has not been tried.
 
 Before and after
 ----------------
