@@ -40,7 +40,7 @@ GDS, the project's own checks and the hand-off views (`make handoff`, see
   allowance at any level; fill_ready's budget.
 - Open: release 1.1 (the clean-clone `make signoff`, `signoff run --release` at every level and
   `make handoff` from it have not been run on r9's commit); the levels' mean clock arrivals lie 14.5
-  ps apart at SS against 10 (the top's tree reaches banks 2 and 3 10 ps after banks 0 and 1; within
+  ps apart at SS against 10 (the top's tree reaches banks 2 and 3 10 ps after banks 0 and 1; five attempts recorded in run r9; within
   6.9 ps at FF); the top's setup (+45.4 ps) is above its 40 ps target but below release 1.0's
   +47.5 ps; the response's and the top's clock networks take 0.11 and 0.24 mW more than in release
   1.0; the timing views leave out exceptions with `-through` or `-to`; shift mode timed with the
