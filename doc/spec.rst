@@ -301,6 +301,12 @@ hung on its register tree, each by a buffer of its own. The top's tree is built 
 and ``BUFx12_ASAP7_75t_L`` alone, so that its branches slow alike from FF to SS: with
 ``BUFx4_ASAP7_75t_L`` among them, the branches through it put the levels' mean arrivals 15 ps apart at
 SS where they lay 8 ps apart at FF.
+The tree builder leaves branches unlike within its skew target, so two of the top's tree buffers are
+sized on the routed tree, ahead of the last repair: the east half's first buffer gets the west half's
+``BUFx12_ASAP7_75t_L``, so that banks 2 and 3 are clocked with banks 0 and 1, and the response's leaf
+buffer is a ``BUFx4_ASAP7_75t_L``, so that its pin is fed later by about the difference between the
+bank's insertion delay and the response's (50 ps at SS). The levels' register means then lie within
+10 ps of each other at SS and at FF.
 
 Scan
 ----

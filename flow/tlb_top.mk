@@ -33,11 +33,16 @@ tlb_top.SCAN_ORDER = gate
 # CLOCK TREE
 # The tree is built of BUFx8 and BUFx12 alone. With BUFx4 as well, the branches through BUFx4 slowed
 # more from FF to SS than the rest: the levels' mean arrivals lay 15 ps apart at SS where they lay 8
-# ps apart at FF, and the top's clock gates up to 13 ps apart at SS. With the two larger cells they
-# lay within 6 ps at SS and 4 ps at FF in a trial at four threads, and within 14.5 ps at SS and 6.9
-# ps at FF in the final build at six (run r9): the tree reaches banks 2 and 3 about 10 ps after banks
-# 0 and 1 at SS.
+# ps apart at FF, and the top's clock gates up to 13 ps apart at SS (run r9).
 tlb_top.CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The tree builder balances to within its skew target and leaves the two halves unlike: the west
+# half's first buffer is a BUFx12 driving two buffers, the east half's a BUFx8 driving four, so banks
+# 2 and 3 got their clock 9.7 ps after banks 0 and 1 at SS on the extracted routes. The response's
+# registers are clocked 49.4 ps sooner after its clock pin than the banks' after theirs, but the
+# tree fed its pin only 35.6 ps after banks 2 and 3's. The ECO round gives the east half's first buffer the west
+# half's BUFx12, and the response's own leaf a BUFx4 in place of a BUFx12 (7.5 ps later at SS): the
+# levels' register means then lie 6.8 ps apart at SS, against 14.5 before (run r10).
+tlb_top.CLOCK_RESIZES = u_bank2/clk 2 BUFx12_ASAP7_75t_L u_resp/clk 1 BUFx4_ASAP7_75t_L
 # The hold margin is derived in the specification. The response is no longer clocked late: its
 # outputs now carry their own minimum budget, so their hold is met inside it.
 tlb_top.HOLD_MARGIN = 6
