@@ -8,7 +8,7 @@ FLAT_CORNERS = SS FF
 
 levels_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: flat-timing flat-timing-checks ir-sum ir-sum-checks hold-count hold-count-checks hold-census $(FLAT_LEVELS:%=flat-timing-%)
+.PHONY: flat-timing flat-timing-checks ir-sum ir-sum-checks hold-count hold-count-checks hold-census clock-whatif $(FLAT_LEVELS:%=flat-timing-%)
 
 # FLAT TIMING
 # One session for each mode and corner, with the partitions' netlists and parasitics under their
@@ -134,3 +134,15 @@ hold-count-checks:
 
 # Including this file leaves make's default goal as it was.
 .DEFAULT_GOAL := $(levels_default_goal)
+
+# CLOCK WHAT-IF
+# The top's routed tree as the tree builder left it (before the ECO round), at SS and FF: the
+# partitions' clock pins and the top's registers, before and after each of the level's CLOCK_RESIZES.
+clock-whatif:
+	@mkdir -p $(BUILD)/flat/tlb_top; \
+	for corner in SS FF; do \
+		env $(call level_env,tlb_top) WHATIF_DB=5_2_route.odb WHATIF_RESIZES="$(tlb_top.CLOCK_RESIZES)" CORNER=$$corner \
+			$(PNR_RUN) flow/clock_whatif.tcl > $(BUILD)/flat/tlb_top/clock_whatif_$$corner.log 2>&1 \
+			|| { tail -5 $(BUILD)/flat/tlb_top/clock_whatif_$$corner.log; exit 1; }; \
+		grep '^clock what-if' $(BUILD)/flat/tlb_top/clock_whatif_$$corner.log; \
+	done

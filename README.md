@@ -115,6 +115,8 @@ The release flow, outside CI:
 - `make check-final-LEVEL`, `make check-buses`: the floorplan and Vt targets on a final DEF, and the
   routed top against the bus plan (`make check-buses-placed` for the placed one).
 - `make routed-image-LEVEL`: a picture of the routed level.
+- `make clock-whatif`: the clock arrival at the partitions' pins on the routed top before the ECO
+  round, at SS and FF, before and after each of the top's tree-buffer sizes.
 - `make power-split`, `make ir-split`: each level's sign-off power by cell class, and the top's IR
   drop split by layer with OpenROAD's solver.
 - `make handoff`: the hand-off views of every level in `build/handoff/LEVEL/` (see
