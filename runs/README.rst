@@ -357,8 +357,20 @@ the placed cell area without macros; utilization counts cells, taps and macros o
      - 0
      - as r9
      - `r9-hold-and-clock.rst`_
+   * - r10
+     - 5fd9788
+     - tlb_top
+     - whole sign-off: PASS (the east half's first tree buffer a BUFx12, the response's leaf a BUFx4, in the ECO round)
+     - +50.7
+     - 0
+     - +1.9
+     - none, no allowance
+     - 0
+     - 42,771 routed, 7,571
+     - `r10-clock-branches.rst`_
 
 .. _r4-partitions-signoff.rst: r4-partitions-signoff.rst
+.. _r10-clock-branches.rst: r10-clock-branches.rst
 .. _r7-closure.rst: r7-closure.rst
 .. _r8-eco.rst: r8-eco.rst
 .. _rel1-release.rst: rel1-release.rst

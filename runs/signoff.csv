@@ -36,17 +36,17 @@ tlb_top,bench_cycles,3870
 tlb_top,bench_latency_max,10
 tlb_top,bench_latency_min,10
 tlb_top,bench_waves_per_cycle,1
-tlb_top,cell_area_um2,7571.15
+tlb_top,cell_area_um2,7571.1
 tlb_top,core_area_um2,46621.1
 tlb_top,die_area_um2,46621.1
 tlb_top,excepted_endpoints,516
 tlb_top,exceptions,8
-tlb_top,hold_slack_ns,0.001759
+tlb_top,hold_slack_ns,0.00186
 tlb_top,latency_spread,0
 tlb_top,max_delays_ns,0.889
 tlb_top,period_ns,0.889
-tlb_top,power_mw,295.983
-tlb_top,setup_slack_ns,0.045418
+tlb_top,power_mw,295.98
+tlb_top,setup_slack_ns,0.050659
 tlb_top,synth_cells,25412
 tlb_top,timed_endpoints,51338
-tlb_top,wire_length_um,721833
+tlb_top,wire_length_um,721850
