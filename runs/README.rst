@@ -368,8 +368,53 @@ the placed cell area without macros; utilization counts cells, taps and macros o
      - 0
      - 42,771 routed, 7,571
      - `r10-clock-branches.rst`_
+   * - rel11
+     - bbd6f69
+     - tlb_bank
+     - release 1.1: make signoff and --release PASS (29 checks)
+     - +23.4
+     - 0
+     - +1.0
+     - none
+     - 0
+     - 13,972 routed, 2,118
+     - `rel11-release.rst`_
+   * - rel11
+     - bbd6f69
+     - tlb_resp
+     - release 1.1: make signoff and --release PASS (28 checks)
+     - +25.0
+     - 0
+     - +2.3
+     - none, no allowance
+     - 0
+     - 24,134 routed, 3,369
+     - `rel11-release.rst`_
+   * - rel11
+     - bbd6f69
+     - tlb_top
+     - release 1.1: make signoff and --release PASS (30 checks)
+     - +50.7
+     - 0
+     - +1.9
+     - none, no allowance
+     - 0
+     - 42,771 routed, 7,571
+     - `rel11-release.rst`_
+   * - rel11a
+     - 9275915
+     - every level
+     - release start on run r9's layouts, stopped: the bank's --release run passed, the response's whole run was stopped for run r10
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - as r9
+     - `rel11-release.rst`_
 
 .. _r4-partitions-signoff.rst: r4-partitions-signoff.rst
+.. _rel11-release.rst: rel11-release.rst
 .. _r10-clock-branches.rst: r10-clock-branches.rst
 .. _r7-closure.rst: r7-closure.rst
 .. _r8-eco.rst: r8-eco.rst

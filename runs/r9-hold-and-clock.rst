@@ -121,9 +121,9 @@ Clock targets: three attempts
 ============================================= ============================= ==================================
 Attempt                                       Mean arrivals apart, SS / FF  Outcome
 ============================================= ============================= ==================================
-release 1.0 (BUFx4, 8 and 12; response late)  31.9 / 13 to 14 ps           the response late by one BUFx4
+release 1.0 (BUFx4, 8 and 12; response late)  31.9 / 13 to 14 ps            the response late by one BUFx4
 1: response not clocked late (61fc40a)        15 / 8 ps                     BUFx4 branches slow at SS
-2: tree of BUFx8 and BUFx12 (8f96f32)          6 / 4 ps in a trial at four   kept; the final build at six
+2: tree of BUFx8 and BUFx12 (8f96f32)         6 / 4 ps in a trial at four   kept; the final build at six
                                               threads; 14.5 / 6.9 ps final  threads misses at SS
 3: tree of BUFx12 alone                       not measured                  the final global route
                                                                             overflowed by 2 tracks; dropped
@@ -176,7 +176,8 @@ committed). Every GDS came out equal to the final build's, and so did the clock 
 builder keeps 47 ps of its target back for legalizing and routing, and reports that this takes up
 the whole 8 ps limit (CTS-0911; it names about 57 ps as a limit that leaves room), so a target
 below that changes nothing. The means have to be balanced inside the top's tree by other means,
-such as the banks' branches built alike; that has not been tried.
+such as the banks' branches built alike; that was not tried in this run (run r10 does it,
+``r10-clock-branches.rst``).
 
 Before and after
 ----------------
@@ -196,7 +197,8 @@ setup at SS (ps)                +14.1 → +23.4        +16.8 → +25.0        +4
 hold at FF (ps)                 +13.4 → +1.0         +8.4 → +2.3          +5.1 → +1.8
 power (mW)                      61.88 → 61.82        12.105 → 11.461      296.568 → 295.98
 clock network (mW)              1.443 → 1.441        1.781 → 1.886        5.319 → 5.557
-IR drop VDD / VSS               0.67/0.71% → same    0.19/0.18% → 0.19/0.17%  1.26/1.56% → 1.29/1.62%
+IR drop VDD / VSS               0.67/0.71% → same    0.19/0.18% →         1.26/1.56% →
+                                                     0.19/0.17%           1.29/1.62%
 overflow after global route     none → none          none → none (no      10 tracks (allowance
                                                      allowance)           10) → none (no allowance)
 =============================== ==================== ==================== ====================
