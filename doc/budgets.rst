@@ -134,6 +134,11 @@ bank's 1.10 ps before the mean at SS): tlb_bank setup at SS +15.1 ps (``cfg_inv_
 +14.5 ps (``scan_in``), ``lkp_*`` +118.9 ps setup; tlb_resp setup at SS +16.8 ps (``res3_data``),
 hold at FF +10.6 ps (``sb_lane_valid``). ``make budgets`` did not run again in rel1.
 
+On release run rel11 (commit bbd6f69, after the build of ``make signoff``) ``make port-slack`` ran on
+the partitions' hand-off files again: tlb_bank setup at SS +24.3 ps and hold at FF +4.2 ps (both
+``cfg_inv_asid``), ``lkp_*`` +119.8 ps setup; tlb_resp setup at SS +24.8 ps (``res1_data``), hold at
+FF +2.5 ps (``res2_way``). ``make budgets`` did not run in rel11.
+
 At placement ``fill_ready`` took 511 ps outside the response, over its 480 ps budget. The report
 counted the 27 ps setup uncertainty into the time outside, which the response's SDC adds to the
 output delay as well. Without it the top spends 484 ps there: its own 445 ps, and 39 ps in the port

@@ -11,7 +11,10 @@ top's timing (r7's routed top after an ECO round, also SIGNOFF PASS), unless a r
 rows of runs r4 and r6 stand beside them where a figure changed. Run r6 had 19 scan chains and run
 r7 has 20. The release run rel1 (release 1.0, commit 416016c) rebuilt every level from a clean clone
 to the layouts of r7 and r8, and its reports give the same sign-off, flat timing, clock, pin, scan,
-IR and power figures as those below; its hand-off figures are in their own rows.
+IR and power figures as those below; its hand-off figures are in their own rows. Release 1.1 (commit
+bbd6f69, run rel11) changes the layouts inside the outline: fewer hold buffers at every level and
+the top's clock tree. Its outline, pins, keep-outs, scan chains and supply plan are those of r7; its
+clock, timing, power and IR figures, and its hand-off figures, are in rows of their own (rel11).
 
 Views
 -----
@@ -68,22 +71,32 @@ tlb_top     r8     +47.5 (sign-off +47.5)     +5.4 (sign-off +5.1)       ``make 
 tlb_bank    rel1   +15.1 (sign-off +14.1)     +13.4 (sign-off +13.4)     ``make handoff-check``
 tlb_resp    rel1   +16.8 (sign-off +16.8)     +8.4 (sign-off +8.4)       ``make handoff-check``
 tlb_top     rel1   +47.5 (sign-off +47.5)     +5.2 (sign-off +5.1)       ``make handoff-check``
+tlb_bank    rel11  +24.3 (sign-off +23.4)     +1.0 (sign-off +1.0)       ``make handoff-check``
+tlb_resp    rel11  +24.8 (sign-off +25.0)     +2.3 (sign-off +2.3)       ``make handoff-check``
+tlb_top     rel11  +50.7 (sign-off +50.7)     +3.2 (sign-off +1.9)       ``make handoff-check``
 =========== ====== ========================== ========================== ====================
 
 The rows of r4 to r8 count from the register nearest the mean at SS alone, which could sit behind a
 clock gate; those of rel1 from the ungated register that the hand-off logs name: the bank's is
 1.10 ps before the mean at SS and 0.97 ps after it at FF, the response's on the mean, and the top's
-``clk`` register 3.47 ps before the mean at SS and 0.75 ps before it at FF.
+``clk`` register 3.47 ps before the mean at SS and 0.75 ps before it at FF. In rel11 the bank's
+register is 1.09 ps before the mean at SS and 1.09 ps after it at FF, the response's 0.24 ps before
+and 0.25 ps after, and the top's ``clk`` register 0.43 ps before and 0.07 ps after. The top's worst
+hold path at FF in rel11 is the same in sign-off and in the hand-off files (``req_vaddr[1397]`` to
+``u_frontend.addr[1397]``); the hand-off files give it 1.3 ps more, which was not traced further.
 
-In shift mode (run rel1):
+In shift mode:
 
-=========== ========================== ==========================
-Level       Hold, shift, SS (ps)       Hold, shift, FF (ps)
-=========== ========================== ==========================
-tlb_bank    +20.5 (sign-off +21.6)     +14.5 (sign-off +13.4)
-tlb_resp    +28.4 (sign-off +17.8)     +9.1 (sign-off +8.4)
-tlb_top     +11.8 (sign-off +11.7)     +5.2 (sign-off +5.1)
-=========== ========================== ==========================
+=========== ====== ========================== ==========================
+Level       Run    Hold, shift, SS (ps)       Hold, shift, FF (ps)
+=========== ====== ========================== ==========================
+tlb_bank    rel1   +20.5 (sign-off +21.6)     +14.5 (sign-off +13.4)
+tlb_resp    rel1   +28.4 (sign-off +17.8)     +9.1 (sign-off +8.4)
+tlb_top     rel1   +11.8 (sign-off +11.7)     +5.2 (sign-off +5.1)
+tlb_bank    rel11  +15.5 (sign-off +15.5)     +3.7 (sign-off +1.0)
+tlb_resp    rel11  +17.3 (sign-off +9.8)      +3.2 (sign-off +2.3)
+tlb_top     rel11  +15.9 (sign-off +13.6)     +7.1 (sign-off +1.9)
+=========== ====== ========================== ==========================
 
 Sign-off times the kit's cells from copies of their Liberty files in which the clock gate's arc from
 ``CLK`` to ``GCLK`` has no ``when`` condition; with the kit's own files, as the hand-off check reads
@@ -143,6 +156,10 @@ Clock    Pin       Period                 Arrival at the registers after the pin
 both     north, M5                        SS 334.0 to 386.2 ps; FF 187.5 to      r7
                                           223.1 ps (``clk``); ``pclk`` SS 63.3
                                           to 64.4 ps, FF 37.1 to 38.2 ps
+``clk``  north, M5 889 ps; 10 ns in shift SS 322.4 to 347.5 ps, mean 335.0 ps;   rel11
+                                          FF 189.6 to 210.1 ps, mean 198.4 ps
+``pclk`` north, M5 10 ns                  SS 62.8 to 64.3 ps, mean 63.4 ps;      rel11
+                                          FF 36.9 to 38.3 ps, mean 37.4 ps
 ======== ========= ====================== ====================================== =====
 
 Arrivals are taken midway between the early and the late arrival at each register clock pin, with
@@ -150,12 +167,16 @@ the pin driven by a ``BUFx4_ASAP7_75t_L``. The ranges cover the registers of eve
 from ``make flat-timing`` (its clock reports). The means are sign-off's, over the top's own
 registers. At SS the top's registers sit at 338.6 to 358.6 ps, the banks' at 338.9 to 355.0 ps,
 their SRAMs at 349.3 to 358.5 ps, and the response's at 363.3 to 379.0 ps, one buffer later by
-design. At TT sign-off gives means of 258.0 ps (``clk``) and 47.7 ps (``pclk``).
+design. At TT sign-off gives means of 258.0 ps (``clk``) and 47.7 ps (``pclk``). In rel11 no level
+is clocked late: the means of each level's registers lie within 6.8 ps of each other at SS (top
+334.9 ps, banks 330.8 to 333.8 ps, response 337.6 ps) and within 4.6 ps at FF, and sign-off gives
+means of 248.3 ps (``clk``) and 46.9 ps (``pclk``) at TT.
 
 The block's tree is built and balanced inside it, so the core's tree ends at the two clock pins.
 Every port budget counts from the mean arrival at the block's registers, so the core's registers that
 exchange data with the block must be clocked at that time: the core's tree must deliver ``clk`` to
-the pin about 350 ps at SS (205 ps at FF) ahead of those registers' own clock. ``clk`` and ``pclk``
+the pin about 350 ps at SS (205 ps at FF) ahead of those registers' own clock (335 ps and 198 ps in
+release 1.1). ``clk`` and ``pclk``
 are asynchronous to each other, and every crossing between them is inside the block.
 
 Port budgets
@@ -279,16 +300,19 @@ Run    Power (sign-off)   Static IR drop, worse partition + top  Supply plan
 r6     297.7 mW, of which VDD 10.74%, VSS 6.86%, fails           27 bumps in all, VDD and VSS
        the partitions                                            alternating on one 40 um array
        259.4 mW
-r7     296.6 mW, of which VDD 1.93%, VSS 2.26% (top 1.26%    one array a rail, as above
+r7     296.6 mW, of which VDD 1.93%, VSS 2.26% (top 1.26%        one array a rail, as above
        the partitions     and 1.56%), passes
        259.6 mW
+rel11  296.0 mW, of which VDD 1.96%, VSS 2.33% (top 1.29%        one array a rail, as above
+       the partitions     and 1.62%), passes
+       258.7 mW
 ====== ================== ====================================== ==============================
 
 Not checked
 -----------
 
-- The release run's ``make signoff`` ran beside the three ``signoff run --release`` runs of the same
-  build, so its wall time is longer than a run alone would take (see the runs' record).
+- The release runs' ``make signoff`` ran beside the three ``signoff run --release`` runs of the same
+  build, so its wall time is longer than a run alone would take (see the runs' records).
 - The core's view of the block: we checked that each view reads in OpenROAD and in the timer and that
   the netlist with its SDC and SPEF times alone, not how the block sits in the core's floorplan,
   grid or tree.

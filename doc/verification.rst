@@ -251,6 +251,10 @@ check ran the twelve runs at every level and passed all of them (15 items at ``t
 ``bench_waves_per_cycle=1 bench_latency_min=10 bench_latency_max=10 bench_cycles=3870``. The
 ``signoff run --release`` runs of the same commit gave them again.
 
+At release 1.1 (bbd6f69, run rel11) the whole runs of ``make signoff`` from a clean clone passed the
+bench check at every level with the same figures, and the ``signoff run --release`` runs of the same
+commit gave them again.
+
 The L2 TLB model answers each request once, with the same page and ASID, after a delay drawn in a
 range that each run sets, and in random order among the answers that are due. Its page table gives
 every 2 MB region of an ASID a size (4 KB, 64 KB or 2 MB, chosen by a hash unless the run sets it), and

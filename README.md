@@ -16,15 +16,18 @@ same cycle. It is built as four hardened lookup banks (`tlb_bank`), a hardened r
 | Release | Commit | State |
 |---|---|---|
 | 1.0 | 416016c | signed off: every level SIGNOFF PASS in `make signoff` and `signoff run --release` from a clean clone (run rel1, [runs/rel1-release.rst](runs/rel1-release.rst)) |
-| 1.1 | not yet | the hold-buffer and clock-tree recovery of run r9 is built and signed off level by level (commit 8878938); the clean-clone release run has not been made |
+| 1.1 | bbd6f69 | signed off: every level SIGNOFF PASS in `make signoff` and `signoff run --release` from a clean clone (run rel11, [runs/rel11-release.rst](runs/rel11-release.rst)) |
 
-Release 1.0 is commit 416016c and stays buildable from it. Main now holds run r9
-([runs/r9-hold-and-clock.rst](runs/r9-hold-and-clock.rst)): hold repair to margins derived in the
-specification, only at the ends that miss them, the top's hold repaired on its extracted routes,
-the response no longer clocked late, and the top's clock tree of BUFx8 and BUFx12. It takes the
-hold cells from 18,700 to 5,154 and the routed cells from 138,811 to 122,792. The figures below
-are r9's, from the whole sign-off runs (`--record`) and the project's checks on the build of commit
-8878938, unless a row names rel1. The RTL is the freeze of b87aed9
+Release 1.1 is commit bbd6f69; release 1.0 is commit 416016c, and each stays buildable from its
+commit. Release 1.1 holds run r9 ([runs/r9-hold-and-clock.rst](runs/r9-hold-and-clock.rst)): hold
+repair to margins derived in the specification, only at the ends that miss them, the top's hold
+repaired on its extracted routes, the response no longer clocked late, and the top's clock tree of
+BUFx8 and BUFx12; and run r10 ([runs/r10-clock-branches.rst](runs/r10-clock-branches.rst)): two of
+the top's tree buffers sized in its ECO round, so that the two halves of its tree are alike and the
+response's pin is fed after the banks' by the difference in their own trees. It takes the hold
+cells from 18,700 to 5,155 and the routed cells from 138,811 to 122,793. The figures below are
+release 1.1's, from its `make signoff` and `signoff run --release` runs (run rel11, commit bbd6f69),
+unless a row names another run. The RTL is the freeze of b87aed9
 ([runs/f1-rtl-freeze.rst](runs/f1-rtl-freeze.rst)) with one change: the top's scan ports grew to 20
 bits for an eighth clk chain.
 
@@ -32,44 +35,44 @@ The project holds the RTL, the testbench, the constraints, the layout flow of th
 GDS, the project's own checks and the hand-off views (`make handoff`, see
 [doc/integration.rst](doc/integration.rst)).
 
-- Closed: release 1.0. For r9: the whole sign-off of every level (SIGNOFF PASS), flat timing in
-  both modes at SS and FF, the scan shift through all 20 chains, the four-state reset check, the IR
-  sum, the bus plan and the floorplan targets on the routed design; hold cells at most half of
-  release 1.0's at every level (`make hold-count`); the whole design's clock arrival within 35 ps at
-  SS and 25 ps at FF; cell area and power of every level at most release 1.0's; no overflow
-  allowance at any level; fill_ready's budget.
-- Open: release 1.1 (the clean-clone `make signoff`, `signoff run --release` at every level and
-  `make handoff` from it have not been run on r9's commit); the levels' mean clock arrivals lie 14.5
-  ps apart at SS against 10 (the top's tree reaches banks 2 and 3 10 ps after banks 0 and 1; five attempts recorded in run r9; within
-  6.9 ps at FF); the top's setup (+45.4 ps) is above its 40 ps target but below release 1.0's
-  +47.5 ps; the response's and the top's clock networks take 0.11 and 0.24 mW more than in release
-  1.0; the timing views leave out exceptions with `-through` or `-to`; shift mode timed with the
-  kit's Liberty leaves out the registers behind clock gates; the bank's IR margin on VSS is thin
-  (0.71% against 0.75%). See [runs/r9-hold-and-clock.rst](runs/r9-hold-and-clock.rst) and the
-  integration notes' list of what was not checked.
+- Closed: releases 1.0 and 1.1. For release 1.1: the whole sign-off of every level and the release
+  runs (SIGNOFF PASS), flat timing in both modes at SS and FF, the scan shift through all 20 chains,
+  the four-state reset check, the IR sum, the bus plan and the floorplan targets on the routed
+  design; hold cells at most half of release 1.0's at every level (`make hold-count`); the whole
+  design's clock arrival within 35 ps at SS and 25 ps at FF, and the levels' mean arrivals within
+  10 ps at both; cell area and power of every level at most release 1.0's; setup of every level and
+  flat at least release 1.0's; no overflow allowance at any level; fill_ready's budget.
+- Open: the response's and the top's clock networks take 0.11 and 0.24 mW more than in release 1.0
+  (each level's total power is below it); the top's own register skew rose to 24.8 ps at SS (18.4 in
+  run r9) with the east half's larger first buffer, inside the whole design's 25.1 ps; the timing
+  views leave out exceptions with `-through` or `-to`; shift mode timed with the kit's Liberty
+  leaves out the registers behind clock gates; the bank's IR margin on VSS is thin (0.71% against
+  0.75%). See [runs/rel11-release.rst](runs/rel11-release.rst),
+  [runs/r10-clock-branches.rst](runs/r10-clock-branches.rst) and the integration notes' list of
+  what was not checked.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | SIGNOFF PASS: bank 28 checks, response 27, top 29 (whole runs); release bars not yet run on r9 (rel1: bank 29, response 28, top 30) | r9, 8878938; rel1, 416016c |
-| Main clock, routed, SS, extracted, both modes | 889 ps, WNS >= 0 | bank +23.4 ps, response +25.0 ps, top +45.4 ps (sign-off, each level against the partitions' views) | r9, 8878938 |
-| Hold at FF, both modes | >= 0 | bank +1.0 ps, response +2.3 ps, top +1.8 ps (sign-off; margins of 2, 2 and 6 ps over the 8 ps uncertainty spent in repair) | r9, 8878938 |
-| Flat timing across the levels, SS and FF, both modes | WNS >= 0 | setup +39.0 ps, hold +1.0 ps (`make flat-timing`) | r9, 8878938 |
-| Hold cells | at most half of release 1.0's: 935, 1,680, 3,930 | bank 257, response 1,103, top 3,023 (`make hold-count`; release 1.0: 1,875, 3,362, 7,861) | r9, 8878938 |
-| Clock arrival across the levels | whole design within 35 ps at SS, 25 ps at FF; levels' means within 10 ps | 320.4 to 350.0 ps at SS (29.6 ps), 189.7 to 210.3 ps at FF (20.6 ps); means 14.5 ps apart at SS (missed), 6.9 ps at FF; rel1 52.2 and 35.7 ps | r9, 8878938 |
-| Cell area and power | at most release 1.0's | bank 2,118.49 um2, 61.82 mW; response 3,368.88 um2, 11.461 mW; top 7,571.15 um2, 295.98 mW (sign-off); clock network 1.441, 1.886, 5.557 mW (`make power-split`) | r9, 8878938 |
-| SLVT share of cells, each level | <= 35% | bank 6.0%, response 12.0%, top 4.8% (`make check-final-LEVEL`; release 1.0: 1.9%, 10.4%, 1.5%) | r9, 8878938 |
-| Cells | about 113,000 | 92,729 synthesized and 109,576 placed at RTL freeze; 122,792 routed with the trees, hold and port buffers (4 x 13,972 + 24,134 + 42,770) | f1; r9 |
-| Outline | about 2.5:1, banks about 1:2.5; die area goals | 356.0 x 131.0 um (2.72:1, 46,621 um2 of 46,650), banks 48.2 x 125.0 um (6,021 of 6,025), response 5,589 of 5,595 | r9 (as r7) |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | SIGNOFF PASS: whole runs bank 28 checks, response 27, top 29; release runs bank 29, response 28, top 30 | rel11, bbd6f69 |
+| Main clock, routed, SS, extracted, both modes | 889 ps, WNS >= 0 | bank +23.4 ps, response +25.0 ps, top +50.7 ps (sign-off, each level against the partitions' views; release 1.0: +14.1, +16.8, +47.5) | rel11, bbd6f69 |
+| Hold at FF, both modes | >= 0 | bank +1.0 ps, response +2.3 ps, top +1.9 ps (sign-off; margins of 2, 2 and 6 ps over the 8 ps uncertainty spent in repair) | rel11, bbd6f69 |
+| Flat timing across the levels, SS and FF, both modes | WNS >= 0 | setup +39.0 ps, hold +1.0 ps (`make flat-timing`; release 1.0: +24.3, +5.2) | rel11, bbd6f69 |
+| Hold cells | at most half of release 1.0's: 935, 1,680, 3,930 | bank 257, response 1,103, top 3,024 (`make hold-count`; release 1.0: 1,875, 3,362, 7,861) | rel11, bbd6f69 |
+| Clock arrival across the levels | whole design within 35 ps at SS, 25 ps at FF; levels' means within 10 ps | 322.4 to 347.5 ps at SS (25.1 ps), 189.6 to 210.1 ps at FF (20.6 ps); register means 6.8 ps apart at SS, 4.6 ps at FF (8.1 and 6.6 with the banks' SRAMs as groups); own skew at SS / FF: top 24.8 / 20.4, bank 13.6 / 9.8, response 14.7 / 8.2 ps; release 1.0: 52.2 and 35.7 ps, means 31.9 ps apart at SS | rel11, bbd6f69 |
+| Cell area and power | at most release 1.0's | bank 2,118.49 um2, 61.82 mW; response 3,368.88 um2, 11.461 mW; top 7,571.1 um2, 295.98 mW (sign-off); clock network 1.441, 1.886, 5.554 mW (`make power-split`; release 1.0: 1.443, 1.781, 5.319) | rel11, bbd6f69 |
+| SLVT share of cells, each level | <= 35% | bank 6.0%, response 12.0%, top 4.8% (`make check-final-LEVEL`; release 1.0: 1.9%, 10.4%, 1.5%) | rel11, bbd6f69 |
+| Cells | about 113,000 | 92,729 synthesized and 109,576 placed at RTL freeze; 122,793 routed with the trees, hold and port buffers (4 x 13,972 + 24,134 + 42,771) | f1; r9, r10 |
+| Outline | about 2.5:1, banks about 1:2.5; die area goals | 356.0 x 131.0 um (2.72:1, 46,621 um2 of 46,650), banks 48.2 x 125.0 um (6,021 of 6,025), response 5,589 of 5,595 | rel11 (as r7) |
 | Channels | <= 12 um | 8.09 to 8.12 um | r7; rel1 |
-| Throughput | 1 wave a cycle | 1.000 waves a cycle (workload run) | sign-off bench, r9 |
-| Latency, every port and lane | <= 13, one value | 10 to 10 cycles; extra pass p at 10 + 5(p-1) | sign-off bench, r9 |
-| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 100% and 100% at every level; 30 of 30 and 20 of 20 at every level | r7; rel1 (the RTL and bench are unchanged) |
-| Scan | chains of at most 1,500 flops, every chain shifts | 20 of 20 chains shift through the routed netlists; the top's clk chains hold 1,377 or 1,378 | r9, 8878938 |
-| Reset | no control output unknown | 10 of 10 control outputs known after reset and under a wave (routed, four-state) | r9, 8878938 |
-| Static IR drop | <= 3% per rail; partitions 0.75%, top 2.25% | bank 0.67% and 0.71%, response 0.19% and 0.17%, top 1.29% and 1.62%; sum 1.96% and 2.33% (VDD, VSS) | r9, 8878938 |
-| Router violations, LVS | none | 0 at every level; LVS clean (sign-off) | r9, 8878938 |
-| Global route overflow | none over the held-back room | none at any level, no allowance | r9, 8878938 |
-| Bus plan | as planned | `make check-buses` passes on the routed top | r9, 8878938 |
+| Throughput | 1 wave a cycle | 1.000 waves a cycle (workload run) | sign-off bench, rel11 |
+| Latency, every port and lane | <= 13, one value | 10 to 10 cycles; extra pass p at 10 + 5(p-1) | sign-off bench, rel11 |
+| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 100% and 100% at every level; 30 of 30 and 20 of 20 at every level | r7; rel11 (the RTL and bench are unchanged) |
+| Scan | chains of at most 1,500 flops, every chain shifts | 20 of 20 chains shift through the routed netlists; the top's clk chains hold 1,377 or 1,378 (r9) | rel11, bbd6f69 |
+| Reset | no control output unknown | 10 of 10 control outputs known after reset and under a wave (routed, four-state) | rel11, bbd6f69 |
+| Static IR drop | <= 3% per rail; partitions 0.75%, top 2.25% | bank 0.67% and 0.71%, response 0.19% and 0.17%, top 1.29% and 1.62%; sum 1.96% and 2.33% (VDD, VSS) | rel11, bbd6f69 |
+| Router violations, LVS | none | 0 at every level; LVS clean (sign-off) | rel11, bbd6f69 |
+| Global route overflow | none over the held-back room | none at any level, no allowance | r9, r10 |
+| Bus plan | as planned | `make check-buses` passes on the routed top | rel11, bbd6f69 |
 
 The runs are recorded in [runs/](runs/README.rst), with excerpts of the sign-off reports.
 
@@ -105,8 +108,8 @@ The release flow, outside CI:
 
 - `make gds-tlb_bank`, `make gds-tlb_resp`, `make gds-tlb_top`: each level to GDS; the top takes the
   partitions' views (`make abstract-LEVEL`) and GDS. Stages run again only when their inputs change.
-- `make signoff-LEVEL`: the whole sign-off run of a routed level (in run rel1, at eight jobs beside other runs, 16
-  minutes for the bank, 20 for the response and 42 for the top); the partitions first.
+- `make signoff-LEVEL`: the whole sign-off run of a routed level (in run rel11, at eight jobs beside other runs, 8.5
+  minutes for the bank, 10 for the response and 20 for the top); the partitions first.
 - `make power-sources`: the IR feed points of every level, from the floorplans.
 - `make flat-timing`: timing across the levels, from the final netlists and the sign-off parasitics.
 - `make ir-sum`: each rail's drop summed over the levels.
@@ -123,7 +126,7 @@ The release flow, outside CI:
   [doc/integration.rst](doc/integration.rst)).
 - `make signoff SIGNOFF_JOBS=8`: every level rebuilt to GDS, the sign-off command whole on each, then
   the project's own checks, their selftests and the hand-off views, ending with a line for each and a
-  verdict (1 h 45 min and 19.1 GB at most in run rel1, from a clean clone).
+  verdict (50 min and 18.5 GB at most in run rel11, from a clean clone).
 
 Other targets: `make bench` (every testbench run in Verilator), `make -C model/murphi model` (the
 protocol models, outside CI, about 2 minutes).
