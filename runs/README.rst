@@ -368,6 +368,17 @@ the placed cell area without macros; utilization counts cells, taps and macros o
      - 0
      - 42,771 routed, 7,571
      - `r10-clock-branches.rst`_
+   * - t3
+     - before 9480860
+     - tlb_top
+     - trial, global route: the two tree-buffer sizes in the clock tree step; overflowed by 1 track on 1 edge, dropped
+     - n/a
+     - n/a
+     - n/a
+     - 1 track on 1 edge
+     - n/a
+     - n/a
+     - `r10-clock-branches.rst`_
    * - rel11
      - bbd6f69
      - tlb_bank

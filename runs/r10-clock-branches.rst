@@ -52,6 +52,13 @@ pin below it and its number of levels above (``flow/eco.tcl``). The flow log of 
     eco: clkbuf_leaf_3_clk, 1 levels above u_resp/clk, BUFx12_ASAP7_75t_L to BUFx4_ASAP7_75t_L: the pin's arrival 156.8 to 169.5 ps
     eco: repaired, setup 41.2 ps, hold 5.9 ps
 
+A first build made the same two sizes in the clock tree step, right after the tree builder and ahead
+of the tree step's repair (trial t3, a local edit of ``flow/cts.tcl``, not committed). The top's
+last global route then overflowed by one track on one edge, at x 241.7 um and y 12.0 um beside bank
+2's east edge, on nets of the fill and configuration buses that the changed repair had placed
+differently, and the build stopped there. Sized in the ECO round, the placement and routes up to
+detailed routing stay as they were.
+
 A delay cell in front of a pin was tried in run r9 (trial t1) and added 26 ps at SS, more than the
 step needed; a resize of a tree buffer moves its branch by 5 to 13 ps.
 
