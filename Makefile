@@ -35,12 +35,13 @@ endef
 # LEVEL SETTINGS
 # Each level's settings reach the scripts as environment variables.
 SETTINGS = RTL_FILES BLACKBOXES DIE_AREA MACRO_SPAN MACRO_HALO PIN_BANDS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-	PLACE_DENSITY HOLD_MARGIN SIGNAL_WIRE_LAYER EXTRA_LEFS EXTRA_LIBS FRONT_END_WIDTH CHANNEL_WIDTH EAST_STRIP
+	PLACE_DENSITY PLACE_BLOCKAGES SPARE_PITCH SPARE_CLEARANCE HOLD_MARGIN SIGNAL_WIRE_LAYER EXTRA_LEFS EXTRA_LIBS \
+	FRONT_END_WIDTH CHANNEL_WIDTH EAST_STRIP
 level_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	$(foreach name,$(SETTINGS),$(name)="$($(1).$(name))")
 
 FLOORPLAN_SCRIPTS = flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.py flow/pin_plan.tcl
-PLACE_SCRIPTS = flow/common.tcl flow/checks.tcl flow/place.tcl flow/report.tcl
+PLACE_SCRIPTS = flow/common.tcl flow/checks.tcl flow/place.tcl flow/spares.tcl flow/report.tcl
 SCAN_SCRIPTS = flow/common.tcl flow/checks.tcl flow/scan_stitch.tcl flow/report.tcl
 CTS_SCRIPTS = flow/corners.tcl flow/checks.tcl flow/cts.tcl flow/report.tcl flow/report_corners.tcl
 ROUTE_SCRIPTS = flow/corners.tcl flow/checks.tcl flow/report.tcl flow/report_corners.tcl
@@ -82,6 +83,7 @@ cts-$(1): scan-$(1)
 		env $$(call level_env,$(1)) $$(if $$($(1).HOLD_CELLS),HOLD_CELLS="$$($(1).HOLD_CELLS)") \
 		$$(if $$($(1).CLOCK_DELAYS),CLOCK_DELAYS="$$($(1).CLOCK_DELAYS)") \
 		$$(if $$($(1).CTS_BUFFERS),CTS_BUFFERS="$$($(1).CTS_BUFFERS)") \
+		$$(if $$($(1).PORT_HOLD_GUARD),PORT_HOLD_GUARD=$$($(1).PORT_HOLD_GUARD)) \
 		$$(if $$($(1).CTS_HOLD_REPAIR),CTS_HOLD_REPAIR=$$($(1).CTS_HOLD_REPAIR)) $$(PNR_RUN) flow/cts.tcl)
 
 grt-$(1): cts-$(1)
@@ -91,6 +93,7 @@ grt-$(1): cts-$(1)
 		$$(if $$($(1).GRT_HOOK),GRT_HOOK=$$($(1).GRT_HOOK)) $$(if $$($(1).HOLD_CELLS),HOLD_CELLS="$$($(1).HOLD_CELLS)") \
 		$$(if $$($(1).OVERFLOW_ALLOWANCE),OVERFLOW_ALLOWANCE=$$($(1).OVERFLOW_ALLOWANCE)) \
 		$$(if $$($(1).GRT_HOLD_REPAIR),GRT_HOLD_REPAIR=$$($(1).GRT_HOLD_REPAIR)) \
+		$$(if $$($(1).PORT_HOLD_GUARD),PORT_HOLD_GUARD=$$($(1).PORT_HOLD_GUARD)) \
 		$$(if $$($(1).SETUP_MARGIN),SETUP_MARGIN=$$($(1).SETUP_MARGIN)) $$(PNR_RUN) flow/global_route.tcl)
 
 route-$(1): grt-$(1)
@@ -101,11 +104,12 @@ route-$(1): grt-$(1)
 
 # A routed level that misses timing is repaired in one scripted round.
 eco-$(1): route-$(1)
-	$$(call stage,$(1),eco,$(BUILD)/$(1)/5_2_route.odb $$(ROUTE_SCRIPTS) flow/eco.tcl constraints/$(1).sdc,\
+	$$(call stage,$(1),eco,$(BUILD)/$(1)/5_2_route.odb $$(ROUTE_SCRIPTS) flow/eco.tcl flow/clock_resize.tcl constraints/$(1).sdc,\
 		env $$(call level_env,$(1)) $$(if $$($(1).HOLD_CELLS),HOLD_CELLS="$$($(1).HOLD_CELLS)") \
 		$$(if $$($(1).ECO_SETUP_TARGET),ECO_SETUP_TARGET=$$($(1).ECO_SETUP_TARGET)) \
 		$$(if $$($(1).ECO_HOLD_REPAIR),ECO_HOLD_REPAIR=$$($(1).ECO_HOLD_REPAIR)) \
 		$$(if $$($(1).CLOCK_RESIZES),CLOCK_RESIZES="$$($(1).CLOCK_RESIZES)") \
+		$$(if $$($(1).PORT_HOLD_GUARD),PORT_HOLD_GUARD=$$($(1).PORT_HOLD_GUARD)) \
 		$$(if $$($(1).AREA_PER_PERIOD),AREA_PER_PERIOD=$$($(1).AREA_PER_PERIOD)) $$(PNR_RUN) flow/eco.tcl)
 
 final-$(1): eco-$(1)
@@ -253,3 +257,4 @@ budgets: place-tlb_top
 include flow/handoff.mk
 include flow/release.mk
 include flow/ir.mk
+include flow/spares.mk

@@ -51,18 +51,22 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The layout flow's hold repair sets ::port_hold_guard (see the specification's hold margins), so
+# that the inputs' minimum delays count from that much earlier; sign-off and the views leave it unset.
+set hold_guard [expr {[info exists ::port_hold_guard] ? $::port_hold_guard : 0}]
+
 # reset and scan inputs
 set inner_inputs [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max 400 $inner_inputs
-set_input_delay {*}$outside -min 0 $inner_inputs
+set_input_delay {*}$outside -min [expr {0 - $hold_guard}] $inner_inputs
 
 # lookup and configuration, which cross the banks to the far copies
 set_input_delay {*}$outside -max 550 [get_ports {lkp_* cfg_*}]
-set_input_delay {*}$outside -min 0 [get_ports {lkp_* cfg_*}]
+set_input_delay {*}$outside -min [expr {0 - $hold_guard}] [get_ports {lkp_* cfg_*}]
 
 # fill broadcast, which crosses the banks from the response
 set_input_delay {*}$outside -max 500 [get_ports bfill_*]
-set_input_delay {*}$outside -min 0 [get_ports bfill_*]
+set_input_delay {*}$outside -min [expr {0 - $hold_guard}] [get_ports bfill_*]
 
 # results, which cross the banks to the response
 set_output_delay {*}$outside -max 612 [get_ports res_*]

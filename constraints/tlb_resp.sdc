@@ -51,14 +51,20 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The layout flow times both corners in one session, where the reference register that suits both
+# lay 5.4 ps later at FF than the one that sign-off takes at FF alone. The flow's hold repair sets
+# ::port_hold_guard, so that the inputs' minimum delays count from that much earlier; sign-off and
+# the timing views leave it unset.
+set hold_guard [expr {[info exists ::port_hold_guard] ? $::port_hold_guard : 0}]
+
 # side-band, configuration, reset and scan
 set inner_inputs [get_ports {rst_n scan_en scan_in* sb_* cfg_*}]
 set_input_delay {*}$outside -max 400 $inner_inputs
-set_input_delay {*}$outside -min 0 $inner_inputs
+set_input_delay {*}$outside -min [expr {0 - $hold_guard}] $inner_inputs
 
 # bank results, which cross the banks
 set_input_delay {*}$outside -max 500 [get_ports res*_*]
-set_input_delay {*}$outside -min 0 [get_ports res*_*]
+set_input_delay {*}$outside -min [expr {0 - $hold_guard}] [get_ports res*_*]
 
 # fill broadcast, which crosses the banks
 set_output_delay {*}$outside -max 662 [get_ports bfill_*]
@@ -80,7 +86,7 @@ set_output_delay {*}$outside -min -5 [get_ports rsp_*]
 # top's reference register late against this partition's registers, with a margin
 set l2_inputs [get_ports {miss_ready fill_valid fill_vpn* fill_asid* fill_size* fill_ppn* fill_perm* fill_attr*}]
 set_input_delay {*}$outside -max 510 $l2_inputs
-set_input_delay {*}$outside -min -15 $l2_inputs
+set_input_delay {*}$outside -min [expr {-15 - $hold_guard}] $l2_inputs
 set_output_delay {*}$outside -max 560 [get_ports {miss_valid miss_vpn* miss_asid*}]
 set_output_delay {*}$outside -min -5 [get_ports {miss_valid miss_vpn* miss_asid*}]
 # fill_ready: the top's 445 ps and the 39 ps of its port buffer and wires, with a margin

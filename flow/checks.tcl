@@ -105,6 +105,12 @@ proc check_constrained {report} {
     if {[[ord::get_db_block] findNet scan_tie_low] ne "NULL"} {
         foreach port [get_ports -quiet scan_out*] { lappend allowed [get_full_name $port] }
     }
+    # The spare flops' clocks are tied low until a change puts a flop to use.
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_g*_flop [$inst getName]]} {
+            lappend allowed [$inst getName]/CLK
+        }
+    }
     # Each warning must list its objects, and every object must be allowed.
     set channel [open $report]
     set sections {}

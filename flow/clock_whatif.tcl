@@ -1,8 +1,8 @@
 # CLOCK WHAT-IF
 # Reads a level's routed database at one corner (CORNER) with the flow's extraction, and prints the
 # clock arrival at each partition's clock pin and the mean arrival at the level's own registers; then
-# applies each resize of WHATIF_RESIZES (a clock pin, a number of tree levels above it and a cell, as
-# CLOCK_RESIZES in the ECO round) in turn and prints them again. The wires stay as routed, so it
+# applies each resize of WHATIF_RESIZES (entries as CLOCK_RESIZES in the ECO round, see
+# flow/clock_resize.tcl) in turn and prints them again. The wires stay as routed, so it
 # shows the cells' part of a change, not the router's. It changes no file.
 set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
@@ -50,7 +50,7 @@ proc show {tag} {
         if {[get_full_name $pin] in $::partition_pins} continue
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
-        if {$early eq "" || $late eq ""} continue
+        if {$early eq "" || $late eq "" || ![llength [get_property $pin clocks]]} continue
         set sum [expr {$sum + ($early + $late) / 2.0}]
         incr count
     }
@@ -60,18 +60,9 @@ proc show {tag} {
 }
 
 show "as routed"
-foreach {pin levels cell} [expr {[info exists ::env(WHATIF_RESIZES)] ? $::env(WHATIF_RESIZES) : ""}] {
-    set net [[$block findITerm $pin] getNet]
-    for {set level 0} {$level < $levels} {incr level} {
-        set buffer ""
-        foreach driver [$net getITerms] {
-            if {[$driver isOutputSignal]} { set buffer [$driver getInst] }
-        }
-        if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
-            error "clock what-if: no buffer [expr {$level + 1}] levels above $pin"
-        }
-        set net [[$buffer findITerm A] getNet]
-    }
+source flow/clock_resize.tcl
+foreach {pin levels expected fanout cell} [expr {[info exists ::env(WHATIF_RESIZES)] ? $::env(WHATIF_RESIZES) : ""}] {
+    set buffer [clock_resize_buffer $pin $levels $expected $fanout]
     set old [[$buffer getMaster] getName]
     replace_cell [get_cells [$buffer getName]] $cell
     show "[$buffer getName] $old to $cell"

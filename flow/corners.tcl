@@ -21,6 +21,12 @@ foreach {scene corner} {slow SS fast FF} {
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 
+# PORT_HOLD_GUARD (ps) reaches the level's SDC, which then counts its inputs' minimum delays from that
+# much earlier, in the stages that repair hold.
+if {[info exists ::env(PORT_HOLD_GUARD)] && $::env(PORT_HOLD_GUARD) ne ""} {
+    set ::port_hold_guard $::env(PORT_HOLD_GUARD)
+}
+
 # HOLD_CELLS frees the delay cells that the fractional-drive ban covers, so that hold repair needs
 # fewer cells where it pads thousands of paths. They are freed for hold repair alone: setup repair
 # took them as buffers too, and one drove three loads at 114 ps of slew on the top's worst path.

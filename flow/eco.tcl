@@ -22,34 +22,21 @@ set hold [worst_slack -min]
 puts [format "eco: routed, setup %.1f ps, hold %.1f ps" $setup $hold]
 
 # CLOCK RESIZES
-# CLOCK_RESIZES names a clock pin, a number of tree levels above it and a cell: the tree buffer that
-# many levels above the pin, through buffers alone, is given that cell, on the routed tree, ahead of
-# the repair, which then sees the new clock arrivals. The wires of its two nets are taken off, and
-# the router lays them again. It evens out branches that the tree builder leaves within its skew
-# target but built of unlike cells, where the extracted routes show the difference.
+# CLOCK_RESIZES entries (see flow/clock_resize.tcl) give a tree buffer another cell, on the routed
+# tree, ahead of the repair, which then sees the new clock arrivals. The wires of its two nets are
+# taken off, and the router lays them again. It evens out branches that the tree builder leaves
+# within its skew target but built of unlike cells, where the extracted routes show the difference.
 set resized_nets {}
 if {[info exists ::env(CLOCK_RESIZES)] && $::env(CLOCK_RESIZES) ne ""} {
-    set block [ord::get_db_block]
-    foreach {pin levels cell} $::env(CLOCK_RESIZES) {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} { error "eco: no pin $pin to resize above" }
-        set net [$iterm getNet]
-        for {set level 0} {$level < $levels} {incr level} {
-            set buffer ""
-            foreach driver [$net getITerms] {
-                if {[$driver isOutputSignal]} { set buffer [$driver getInst] }
-            }
-            if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
-                error "eco: no buffer [expr {$level + 1}] levels above $pin"
-            }
-            set net [[$buffer findITerm A] getNet]
-        }
+    source flow/clock_resize.tcl
+    foreach {pin levels expected fanout cell} $::env(CLOCK_RESIZES) {
+        set buffer [clock_resize_buffer $pin $levels $expected $fanout]
         set old [[$buffer getMaster] getName]
         set before [get_property [get_pins $pin] arrival_max_rise]
         replace_cell [get_cells [$buffer getName]] $cell
         lappend resized_nets [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]
-        puts [format "eco: %s, %d levels above %s, %s to %s: the pin's arrival %.1f to %.1f ps" \
-            [$buffer getName] $levels $pin $old $cell $before [get_property [get_pins $pin] arrival_max_rise]]
+        puts [format "eco: %s, %d levels above %s, %s driving %d to %s: the pin's arrival %.1f to %.1f ps" \
+            [$buffer getName] $levels $pin $old $fanout $cell $before [get_property [get_pins $pin] arrival_max_rise]]
     }
 }
 

@@ -12,7 +12,7 @@ foreach pin [all_registers -clock_pins] {
         set early [get_property $pin arrival_min_fall]
         set late [get_property $pin arrival_max_fall]
     }
-    if {$early eq "" || $late eq ""} continue
+    if {$early eq "" || $late eq "" || ![llength [get_property $pin clocks]]} continue
     puts $census_arrivals [format "%s\t%.2f" [get_full_name $pin] [expr {($early + $late) / 2.0}]]
 }
 close $census_arrivals
@@ -64,7 +64,7 @@ foreach instance [dict keys $instances] {
         if {[string first $instance/ [get_full_name $pin]] != 0} continue
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
-        if {$early eq "" || $late eq ""} continue
+        if {$early eq "" || $late eq "" || ![llength [get_property $pin clocks]]} continue
         set sum [expr {$sum + ($early + $late) / 2.0}]
         incr count
     }

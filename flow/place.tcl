@@ -23,7 +23,21 @@ set_opt_config -close_reachable 1
 # The scan inputs share one tie-low net until the chains are stitched; buffering it would add a
 # cell for every flop that stitching then removes.
 set_dont_touch [get_nets scan_tie_low]
+
+# PLACE_BLOCKAGES lists partial blockages (x1 y1 x2 y2 in um, and the most of each box that cells
+# may fill, in percent) for global placement alone: legalizing takes them as full blockages.
+set blockages {}
+foreach {x1 y1 x2 y2 density} [expr {[info exists ::env(PLACE_BLOCKAGES)] ? $::env(PLACE_BLOCKAGES) : ""}] {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+        [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+    $blockage setMaxDensity $density
+    lappend blockages $blockage
+}
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
 if {[file exists flow/place_$design.tcl]} {
     source flow/place_$design.tcl
 }
@@ -40,6 +54,10 @@ foreach region [[ord::get_db_block] getRegions] {
     puts "placement: fence [$region getName] removed"
     odb::dbRegion_destroy $region
 }
+
+# SPARES
+# Placed and fixed now, so that legalizing after repair moves the logic out of their way.
+source flow/spares.tcl
 
 # REPAIR
 estimate_parasitics -placement

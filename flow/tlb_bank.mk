@@ -12,11 +12,17 @@ tlb_bank.MAX_ROUTING_LAYER = M5
 
 # PLACEMENT
 tlb_bank.PLACE_DENSITY = 0.60
+# Spare groups stay 4 um clear of the SRAMs, whose pin faces take the hold buffers: with groups
+# beside them the bank took 335 hold cells, against 257 without spares (run r11).
+tlb_bank.SPARE_CLEARANCE = 4
 
 # CLOCK TREE AND REPAIR
 # The hold margin is derived in the specification. Delay cells pad the SRAMs' 50 ps of hold with
 # fewer cells than buffers.
 tlb_bank.HOLD_MARGIN = 2
+# The flow's two-corner reference register lay 0.5 ps later at FF than sign-off's, and one scan input
+# missed hold by 0.5 ps (run r11): the repair counts the inputs from 1 ps earlier (see the SDC).
+tlb_bank.PORT_HOLD_GUARD = 1
 tlb_bank.HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # VIEWS

@@ -26,6 +26,11 @@ tlb_resp.INPUT_BUFFER_PADDING = 2
 tlb_resp.LAYER_ADJUSTMENTS = M3 0.15 M5 0.15
 # The hold margin is derived in the specification.
 tlb_resp.HOLD_MARGIN = 2
+# Sign-off's reference register at FF lay 5.4 ps before the one that the flow's two-corner sessions
+# take, and 27 input paths missed hold by up to 2.9 ps (run r11); the repair counts the inputs from
+# 5 ps earlier (see the SDC). With 6 ps, or with a hold margin of 6, global routing overflowed by a
+# track; a hold margin of 5 took 1,162 hold cells, the guard 1,109.
+tlb_resp.PORT_HOLD_GUARD = 5
 tlb_resp.HOLD_CELLS = $(tlb_bank.HOLD_CELLS)
 # The repair on the global routes keeps 20 ps of setup in hand, and the ECO round aims at 20 ps and
 # may spend ten times the area share for a share of the period. Repaired to 0 ps there, the response

@@ -23,6 +23,11 @@ tlb_top.EXTRA_LIBS = $(BUILD)/tlb_bank/tlb_bank_SS.lib $(BUILD)/tlb_resp/tlb_res
 # The top's long buses run over the banks on M6 and M7, so its wires are estimated as M6.
 tlb_top.PLACE_DENSITY = 0.55
 tlb_top.SIGNAL_WIRE_LAYER = M6
+# Global placement filled the north band above bank 0's west half with front-end flops and their
+# repeaters, and global routing overflowed there by one to ten tracks in thirteen of fourteen runs
+# (run r11). The band carries the front end's buses east: while the cells are spread, it may be at
+# most 30% full from the channel's west edge to about the middle of bank 0.
+tlb_top.PLACE_BLOCKAGES = 74 125 125 130.95 30
 
 # SCAN
 # The top's own chains: 0 to 7 on clk, 8 on pclk. Chains 9 to 19 run through the partitions.
@@ -35,14 +40,13 @@ tlb_top.SCAN_ORDER = gate
 # more from FF to SS than the rest: the levels' mean arrivals lay 15 ps apart at SS where they lay 8
 # ps apart at FF, and the top's clock gates up to 13 ps apart at SS (run r9).
 tlb_top.CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# The tree builder balances to within its skew target and leaves the two halves unlike: the west
-# half's first buffer is a BUFx12 driving two buffers, the east half's a BUFx8 driving four, so banks
-# 2 and 3 got their clock 9.7 ps after banks 0 and 1 at SS on the extracted routes. The response's
-# registers are clocked 49.4 ps sooner after its clock pin than the banks' after theirs, but the
-# tree fed its pin only 35.6 ps after banks 2 and 3's. The ECO round gives the east half's first buffer the west
-# half's BUFx12, and the response's own leaf a BUFx4 in place of a BUFx12 (7.5 ps later at SS): the
-# levels' register means then lie 6.8 ps apart at SS, against 14.5 before (run r10).
-tlb_top.CLOCK_RESIZES = u_bank2/clk 2 BUFx12_ASAP7_75t_L u_resp/clk 1 BUFx4_ASAP7_75t_L
+# The response's registers are clocked about 49 ps sooner after its clock pin than the banks' after
+# theirs (run r10), and the tree builder balances the pins alone. The ECO round gives the response's
+# own leaf buffer a BUFx4 in place of a BUFx8, 6.4 ps later at SS. Each entry names the pin, the
+# levels above it, the cell and fanout that the tree must show there, and the new cell. With the
+# spares in place the tree's east half no longer lags, so run r10's BUFx12 there is dropped: it
+# would clock banks 2 and 3 another 1.1 ps early (make clock-whatif, run r11).
+tlb_top.CLOCK_RESIZES = u_resp/clk 1 BUFx12_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L
 # The hold margin is derived in the specification. The response is no longer clocked late: its
 # outputs now carry their own minimum budget, so their hold is met inside it.
 tlb_top.HOLD_MARGIN = 6
