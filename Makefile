@@ -258,3 +258,4 @@ include flow/handoff.mk
 include flow/release.mk
 include flow/ir.mk
 include flow/spares.mk
+include flow/eco.mk

@@ -1,81 +1,6 @@
-include = ["signoff/tlb_resp.limits.toml", "signoff/tlb_resp_power.toml"]
-design = "designs/tlb_resp.json"
+include = ["signoff/tlb_resp.limits.toml", "signoff/tlb_resp_power.toml", "signoff/tlb_resp_common.toml"]
 
 [files]
 synth = "build/tlb_resp/1_synth.v"
 def = "build/tlb_resp/6_final.def"
 gds = "build/tlb_resp/6_final.gds"
-
-[[macro]]
-name = "fakeram_32x46"
-model = ["tb/models/fakeram_32x46.v"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tlb_resp.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tlb_resp.sdc"]
-
-# Port budgets: a one-cycle top bus takes about 300 ps of wire, which leaves 400 ps at each end.
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5.0
-
-# Derived from the placed top: bank results and the fill broadcast cross the banks, and the east
-# ports carry the top's own budgets and its wires to the edge.
-[[timing.port]]
-name = "res*_*"
-input_ns = [0.0, 0.500]
-
-[[timing.port]]
-name = "bfill_*"
-output_ns = [0.0, 0.662]
-
-[[timing.port]]
-name = "slot_req"
-output_ns = [0.0, 0.500]
-
-[[timing.port]]
-name = "rsp_*"
-output_ns = [0.0, 0.480]
-
-[[timing.port]]
-name = "miss_*"
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.560]
-
-[[timing.port]]
-name = "fill_*"
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.480]
-
-# Coverage exclusions, each with its reason
-[[coverage.exclude]]
-module = "tlb_pkg"
-text = ["SIZE_64K: return 9'h00f;", "SIZE_2M: return 9'h1ff;", "default: return 9'h000;",
-        "SIZE_64K: return {4'd0, vpn[VPN_BITS-1:4]};", "SIZE_2M: return {9'd0, vpn[VPN_BITS-1:9]};",
-        "default: return vpn;", "4, 5: return SIZE_64K;", "6, 7: return SIZE_2M;", "default: return SIZE_4K;"]
-reason = "package functions are inlined where they are called and their case arms are never credited there; every arm is taken, since the sizes, fills and vectors runs install and hit 4 KB, 64 KB and 2 MB pages and check the merged addresses"
-
-[[coverage.exclude]]
-module = "tlb_resp_queue"
-text = ["default: state_next[i] = FREE;"]
-reason = "the five entry states use five of the eight codes, and no input leads to another code"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and chains stitched after synthesis"
-
-# 4 KB pages are always enabled, and the four banks return the same fill marker in the same cycle,
-# so the response reads the marker of port 0 alone.
-[[allow]]
-what = "unread_input"
-names = ["cfg_size_en[0]", "res1_slot", "res2_slot", "res3_slot"]
-reason = "4 KB pages are always enabled by the specification, and the banks' fill markers are equal, so port 0's serves"
