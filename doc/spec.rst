@@ -301,11 +301,12 @@ hung on its register tree, each by a buffer of its own. The top's tree is built 
 and ``BUFx12_ASAP7_75t_L`` alone, so that its branches slow alike from FF to SS: with
 ``BUFx4_ASAP7_75t_L`` among them, the branches through it put the levels' mean arrivals 15 ps apart at
 SS where they lay 8 ps apart at FF.
-The tree builder leaves branches unlike within its skew target, so two of the top's tree buffers are
-sized on the routed tree, ahead of the last repair: the east half's first buffer gets the west half's
-``BUFx12_ASAP7_75t_L``, so that banks 2 and 3 are clocked with banks 0 and 1, and the response's leaf
-buffer is a ``BUFx4_ASAP7_75t_L``, so that its pin is fed later by about the difference between the
-bank's insertion delay and the response's (50 ps at SS). The levels' register means then lie within
+The tree builder balances the partitions' clock pins, not their registers, so the response's leaf
+buffer is sized on the routed tree, ahead of the last repair: a ``BUFx4_ASAP7_75t_L`` feeds its pin
+later by part of the difference between the bank's insertion delay and the response's (50 ps at SS).
+Each such resize names the pin, the number of tree levels above it, and the cell and fanout that the
+tree must show there. The tree's shape follows the placement, so a resize that finds another cell or
+fanout stops the ECO round instead of sizing another buffer. The levels' register means lie within
 10 ps of each other at SS and at FF.
 
 Scan
@@ -321,6 +322,52 @@ chains 0 to 7 take the clk flops and chain 8 the pclk flops, the flops behind ea
 one another, and chains 9 to 19 run through the partitions. Eight chains share the top's 11,000 clk
 flops, 1,377 or 1,378 each; with seven they held 1,576, over the 1,500.
 
+Spare cells
+-----------
+
+Every level carries groups of spare cells, so that a late functional change can be made with metal
+and vias alone. A group is two rows high and 2.4 um wide:
+
+================== ======================= ===== ============================================
+Cell               Master                  Count Use
+================== ======================= ===== ============================================
+``flop``           ``SDFHx1_ASAP7_75t_L``  1     the flop of every register
+``inv0``, ``inv1`` ``INVx1_ASAP7_75t_L``   2     the most used gate, and polarity
+``buf``            ``BUFx2_ASAP7_75t_L``   1     repeaters and delay
+``and2``           ``AND2x2_ASAP7_75t_L``  1     the most used two-input gate
+``ao32``           ``AO32x1_ASAP7_75t_L``  1     the most used complex gate in the partitions
+``ao221``          ``AO221x1_ASAP7_75t_L`` 1     the next one, and muxes
+``xor2``           ``XOR2x2_ASAP7_75t_L``  1     hash and compare logic
+``oai22``          ``OAI22x1_ASAP7_75t_L`` 1     the most used complex gate at the top
+``tie``            ``TIELOx1_ASAP7_75t_L`` 1     holds every input of the group low
+================== ======================= ===== ============================================
+
+Each cell is named ``spare_gNNN_<cell>``, and the group's inputs, the flop's clock, scan enable and
+scan input among them, share the net ``spare_gNNN_low``. Outputs stay open. A complex gate serves a
+simpler function with some inputs left tied, so eight gates cover most changes. The flops are left
+off the scan chains and off the clock trees: a spare flop that a change puts to use is clocked from
+the nearest leaf buffer by metal, and stays out of the chains until the next full layout.
+
+Count. A change of about 40 gates and 4 flops in one unit must find its spares within 20 um of the
+logic that it touches. A group holds eight gates and a flop, so such a change needs five groups in
+reach. On a square grid of pitch p, every point has five grid points within 1.58 p, so a 12 um pitch
+puts five groups within 19 um of every point inside the grid. Near the die's edges and beside the
+bank's SRAMs fewer groups are in reach of a single cell (two at least, as the check measures), and a
+change there takes groups near the other cells that it touches.
+
+Placement. The groups are placed and fixed right after global placement, each at the nearest free
+place within 4 um of its grid point, so that legalizing moves the logic out of their way. Repair keeps
+its hands off them (dont_touch), except the flops, which the tree builder must be free to see. The
+bank keeps its groups 4 um clear of the SRAMs, whose pin faces take the hold buffers of their 50 ps
+of hold; with groups beside them the bank took 335 hold buffers against 257 without spares. The top
+places groups wherever it places its own cells: in the front end, the channels, the north band and
+the east strip.
+
+``make check-spares`` judges each level's final DEF against the placed one: at least 1% of the
+standard cells are spares, every standard cell lies within 20 um of a complete group, and the groups
+are legally placed, tied and nothing else, and unchanged since placement. The spares' area and
+leakage are in the integration notes.
+
 Floorplan
 ---------
 
@@ -331,7 +378,9 @@ has a buffer of its own, also where a partition drives it. Channels are 8.1 um w
 on the M5 track grid (48 nm), so that its north pins on M5 lie on the top's tracks; the channels come
 to 8.09 and 8.12 um. A north band of 5.9 um carries the clock spine, resets, scan and APB, whose pins
 take the whole north edge. The top places cells only in the front end, the north band and the
-channels, and keeps two rows (0.54 um) clear around each partition.
+channels, and keeps two rows (0.54 um) clear around each partition. During global placement the
+north band from channel 0 to the middle of bank 0 may be at most 30% full: the front end's flops and
+repeaters spilled into it, and global routing overflowed there by one to ten tracks (run r11).
 
 Each station's flops, and the inverters that feed them alone, are fenced into their channel for
 global placement. After it, each cell that feeds only a station flop or a partition pin is moved onto
@@ -461,6 +510,13 @@ and 6 ps at the top. The margin covers what the repair does not see:
   timing also counts the west ports' budgets from the mean arrival of every level's registers, which
   put their reference register 2.1 ps earlier at FF than the top alone does. So the top's margin is
   3.5 + 2.1 = 5.6 ps, 6 ps in whole ps.
+- The flow times both corners in one session. There the reference register of the port budgets is
+  the one that suits both corners, and in the response it lay 5.4 ps later at FF than the one that
+  sign-off takes at FF alone, so 27 input paths missed hold by up to 2.9 ps (run r11); in the bank
+  it lay 0.5 ps later, and one scan input missed by 0.5 ps. The partitions' hold repair therefore
+  counts their inputs' minimum delays from that much earlier, rounded up (``PORT_HOLD_GUARD``, 5 ps
+  in the response and 1 ps in the bank), with the 2 ps margin on top. Sign-off and the timing views keep the budgets
+  as written.
 - The spread of arrivals across levels is not in the margin. A partition's own paths see the same
   tree alone and in flat timing, so the spread reaches only paths across a partition's pins, which
   the minimum budgets cover.

@@ -36,7 +36,7 @@ HANDOFF_SDC_WARNINGS = $(HANDOFF_KIT_WARNINGS)|WARNING STA-1140\] .*/fakeram_32x
 handoff_final = $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.v
 handoff_views = $(BUILD)/$(1)/$(1).lef $(HANDOFF_CORNERS:%=$(BUILD)/$(1)/$(1)_%.lib)
 handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).v $(1).lef $(HANDOFF_CORNERS:%=$(1)_%.lib) \
-	$(HANDOFF_CORNERS:%=$(1)_%.spef) $(HANDOFF_MODES:%=$(1)_%.sdc) $(1)_pins.rpt)
+	$(HANDOFF_CORNERS:%=$(1)_%.spef) $(HANDOFF_MODES:%=$(1)_%.sdc) $(1)_pins.rpt $(1)_spares.csv)
 handoff_estimate = $(if $(filter $(1),$(HANDOFF_ESTIMATES)),echo '/* estimate: $(HANDOFF_ESTIMATE_NOTE) */';)
 
 .PHONY: handoff handoff-views handoff-inputs handoff-check port-slack $(HANDOFF_LEVELS:%=handoff-views-%)
@@ -111,6 +111,14 @@ $(HANDOFF)/$(1)/$(1)_pins.rpt: $(BUILD)/$(1)/6_final.odb flow/handoff.tcl | $(HA
 	env $$(call level_env,$(1)) HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_VIEW=pins \
 		$$(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/logs/$(1)_pins.log 2>&1 \
 		|| { rm -f $$@; tail -20 $(HANDOFF)/logs/$(1)_pins.log; exit 1; }
+
+# The spare cells, as the spare check reads them from the final DEF.
+$(HANDOFF)/$(1)/$(1)_spares.csv: $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/3_place.def flow/check_spares.py \
+	| $(HANDOFF)/$(1)/sources.txt
+	@mkdir -p $(HANDOFF)/logs
+	$$(SPARES_CHECK) $$(foreach lef,$$($(1).EXTRA_LEFS),--lef $$(lef)) --list $$@ \
+		$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/3_place.def > $(HANDOFF)/logs/$(1)_spares.log 2>&1 \
+		|| { rm -f $$@; tail -20 $(HANDOFF)/logs/$(1)_spares.log; exit 1; }
 
 $(HANDOFF)/$(1)/README.rst: $(call handoff_files,$(1)) flow/handoff_sources.py
 	python3 flow/handoff_sources.py readme --level $(1) --report $(HANDOFF_SIGNOFF)/$(1)/report.json \

@@ -102,8 +102,8 @@ hold-census:
 	python3 flow/hold_census.py $(BUILD) tlb_top --rst $(BUILD)/flat/tlb_top/hold_census.rst
 
 # HOLD BUFFERS
-# At most half of release 1.0's hold buffers at each level (1,875, 3,362 and 7,861).
-HOLD_BUFFER_LIMITS = tlb_bank:935 tlb_resp:1680 tlb_top:3930
+# At most 10% over release 1.1's hold buffers at each level (257, 1,103 and 3,024).
+HOLD_BUFFER_LIMITS = tlb_bank:283 tlb_resp:1213 tlb_top:3326
 
 hold-count:
 	python3 flow/hold_count.py $(BUILD) $(HOLD_BUFFER_LIMITS)

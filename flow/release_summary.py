@@ -130,6 +130,18 @@ def hold_count(text):
     return passed == count and count > 0, f"hold buffers: {figure}"
 
 
+def spares(text):
+    found = re.findall(r"^spares: (\d+) of (\d+) levels pass$", text, re.M)
+    if not found:
+        raise Miss("no 'spares:' line in the log")
+    passed, count = (int(number) for number in found[-1])
+    shares = re.findall(r"^spares (\S+): (\d+) groups, (\d+) spare cells, ([\d.]+)% of", text, re.M)
+    if len(shares) != count:
+        raise Miss(f"{len(shares)} level lines in the log for {count} levels")
+    figure = ", ".join(f"{level} {cells} cells ({share}%)" for level, groups, cells, share in shares)
+    return passed == count and count > 0, f"spares: {figure}"
+
+
 FLOORPLAN_PICKS = [("die outline", "die"), ("SLVT share of cells", "SLVT")]
 
 CHECKS = {
@@ -152,6 +164,9 @@ CHECKS = {
     "handoff": handoff,
     "hold-count": hold_count,
     "hold-count-checks": selftest_count,
+    "check-spares": spares,
+    "check-spares-checks": selftest_count,
+    "eco-patch-checks": selftest_count,
 }
 
 

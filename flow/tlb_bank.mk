@@ -24,6 +24,10 @@ tlb_bank.HOLD_MARGIN = 2
 # missed hold by 0.5 ps (run r11): the repair counts the inputs from 1 ps earlier (see the SDC).
 tlb_bank.PORT_HOLD_GUARD = 1
 tlb_bank.HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+# With the spares in place the routed bank met setup by 16.6 ps at sign-off (+23.4 in release 1.1), on
+# configuration inputs to the valid array. The ECO round repairs it towards 20 ps in the flow's own
+# extraction, which reads about as sign-off does here (16.5 against 16.6 ps, run r11).
+tlb_bank.ECO_SETUP_TARGET = 20
 
 # VIEWS
 # The abstract's supply pins are cut at the top's M8 rows, where the bank's own IR run is fed (see

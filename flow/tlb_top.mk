@@ -23,11 +23,12 @@ tlb_top.EXTRA_LIBS = $(BUILD)/tlb_bank/tlb_bank_SS.lib $(BUILD)/tlb_resp/tlb_res
 # The top's long buses run over the banks on M6 and M7, so its wires are estimated as M6.
 tlb_top.PLACE_DENSITY = 0.55
 tlb_top.SIGNAL_WIRE_LAYER = M6
-# Global placement filled the north band above bank 0's west half with front-end flops and their
-# repeaters, and global routing overflowed there by one to ten tracks in thirteen of fourteen runs
-# (run r11). The band carries the front end's buses east: while the cells are spread, it may be at
-# most 30% full from the channel's west edge to about the middle of bank 0.
-tlb_top.PLACE_BLOCKAGES = 74 125 125 130.95 30
+# Global placement filled the north band with front-end flops and their repeaters, and global routing
+# overflowed there, above the banks, by one to ten tracks in fifteen of sixteen runs (run r11). The
+# band carries the clock spine, resets, scan, the APB and the front end's buses east: while the cells
+# are spread, it may be at most 30% full from channel 0 to the channel west of the response. Held to
+# that only above bank 0, the band overflowed further east once the bank's views changed.
+tlb_top.PLACE_BLOCKAGES = 74 125 300 130.95 30
 
 # SCAN
 # The top's own chains: 0 to 7 on clk, 8 on pclk. Chains 9 to 19 run through the partitions.
@@ -40,13 +41,16 @@ tlb_top.SCAN_ORDER = gate
 # more from FF to SS than the rest: the levels' mean arrivals lay 15 ps apart at SS where they lay 8
 # ps apart at FF, and the top's clock gates up to 13 ps apart at SS (run r9).
 tlb_top.CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# The response's registers are clocked about 49 ps sooner after its clock pin than the banks' after
-# theirs (run r10), and the tree builder balances the pins alone. The ECO round gives the response's
-# own leaf buffer a BUFx4 in place of a BUFx8, 6.4 ps later at SS. Each entry names the pin, the
-# levels above it, the cell and fanout that the tree must show there, and the new cell. With the
-# spares in place the tree's east half no longer lags, so run r10's BUFx12 there is dropped: it
-# would clock banks 2 and 3 another 1.1 ps early (make clock-whatif, run r11).
-tlb_top.CLOCK_RESIZES = u_resp/clk 1 BUFx12_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L
+# The tree builder balances the partitions' clock pins to within its skew target, not their
+# registers, and the ECO round sizes two of its leaf buffers on the routed tree. Each entry names the
+# pin, the levels above it, the cell and fanout that the tree must show there, and the new cell. The
+# response's registers are clocked about 49 ps sooner after its pin than the banks' after theirs
+# (run r10), so its own leaf gets a BUFx4 in place of a BUFx12, 7.8 ps later at SS. Banks 2 and 3
+# share a leaf behind BUFx12 buffers alone, where banks 0 and 1 have a BUFx8 on the way, so their
+# registers were clocked 11.5 ps before banks 0 and 1's at SS; their leaf gets a BUFx4 too, 11.9 ps
+# later at SS (make clock-whatif, run r11).
+tlb_top.CLOCK_RESIZES = u_resp/clk 1 BUFx12_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L \
+	u_bank2/clk 1 BUFx12_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L
 # The hold margin is derived in the specification. The response is no longer clocked late: its
 # outputs now carry their own minimum budget, so their hold is met inside it.
 tlb_top.HOLD_MARGIN = 6
@@ -73,8 +77,10 @@ tlb_top.LAYER_ADJUSTMENTS = M2 0.10 M3 0.15 M4 0.10 M5 0.15 M6 0.10 M7 0.15
 # The repair after the first global route leaves the buses over the banks unbuffered (see the hook).
 tlb_top.GRT_HOOK = tools/grt_top.tcl
 # The routed top of run r7 met setup by 25.9 ps, on a path of the front end's slot logic, where r6
-# had 40.5 ps; the ECO round takes its setup back to 40 ps.
-tlb_top.ECO_SETUP_TARGET = 40
+# had 40.5 ps; the ECO round took its setup back to 40 ps. With the spares in place the round's 40 ps
+# left the raw reset's forcing of miss_valid, through the response, at +37.2 ps in sign-off (release
+# 1.1: +50.7 ps at its worst path). Aimed at 50 ps it came to +46.2, at 55 ps to +52.3 (run r11).
+tlb_top.ECO_SETUP_TARGET = 55
 
 # EARLY SIGN-OFF
 # The partitions have no views in sign-off's eyes yet, so the early check reads the netlist.
