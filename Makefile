@@ -214,7 +214,8 @@ $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 ci-equiv: place-tlb_bank
 	$(MAKE) --no-print-directory equiv-tlb_bank EQUIV_NETLIST=3_place.v
 
-CI_FLOW_STEPS = ci-flow ci-equiv $(LEVELS:%=early-%) $(LEVELS:%=check-floorplan-%) ir-sum-checks hold-count-checks
+CI_FLOW_STEPS = ci-flow ci-equiv $(LEVELS:%=early-%) $(LEVELS:%=check-floorplan-%) ir-sum-checks hold-count-checks \
+	check-spares-checks
 
 .PHONY: budgets power-sources ci ci-equiv $(LEVELS:%=ci-signoff-%) $(LEVELS:%=check-floorplan-%)
 

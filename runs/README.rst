@@ -423,9 +423,99 @@ the placed cell area without macros; utilization counts cells, taps and macros o
      - 0
      - as r9
      - `rel11-release.rst`_
+   * - r11a
+     - b79b57e + spares
+     - every level
+     - first build with spares: whole sign-off of bank (record only: cell area) and response (hold -2.9 ps at FF), top routed
+     - +16.6 / +18.8 (flow) / n/a
+     - 0
+     - -2.9 (response)
+     - none
+     - 0
+     - bank 335, response 1,019, top 3,366 hold cells
+     - `r11-spares.rst`_
+   * - r11b
+     - b79b57e + spares
+     - tlb_bank
+     - 4 um spare clearance from the SRAMs: 24 groups
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - 274 hold cells
+     - `r11-spares.rst`_
+   * - r11c
+     - b79b57e + spares
+     - tlb_resp
+     - hold margins 5, 6, 7 ps and input guards 5, 6 ps; guard 5 kept
+     - n/a
+     - n/a
+     - n/a
+     - 1 track at margin 6, 7 and guard 6
+     - 0
+     - 1,162 (margin 5), 1,109 (guard 5) hold cells
+     - `r11-spares.rst`_
+   * - r11d
+     - b29471d
+     - every level
+     - whole sign-off of bank (hold -0.5 ps on scan_in[1]), response PASS, top with the band blockage above bank 0 (levels and record only, setup +45.2)
+     - +16.6 / +32.0 / +45.2
+     - 0
+     - -0.5 / +1.4 / +4.3
+     - none
+     - 0
+     - top 3,706 hold cells, 746 tree buffers
+     - `r11-spares.rst`_
+   * - r11e
+     - b29471d and later
+     - tlb_top
+     - sixteen global routes: densities 0.50 to 0.65, layer and region adjustments, rounds, no spares, plain and routability-driven routes, band blockages; band at 30% from channel 0 to x 300 kept
+     - n/a
+     - n/a
+     - n/a
+     - 1 to 12 tracks, then none
+     - n/a
+     - see the record
+     - `r11-spares.rst`_
+   * - r11f
+     - b29471d and later
+     - tlb_bank
+     - ECO round to 20 ps (flow 19.7) and to 25 ps with ten times the area share (flow 18.0); 20 ps kept
+     - +19.7
+     - 0
+     - +0.3
+     - none
+     - 0
+     - 275 hold cells
+     - `r11-spares.rst`_
+   * - r11g
+     - before d2adb7e
+     - tlb_top
+     - whole sign-off with the band blockage to x 300 and the round at 40 ps: PASS, setup +37.2; then the round at 50 and 55 ps (--only slack +46.2, +52.3) and banks 2 and 3's leaf a BUFx4 (+58.4); the first round on the new tree stopped on a clock resize entry
+     - +58.4
+     - 0
+     - +2.7
+     - none, no allowance
+     - 0
+     - 3,205 hold cells
+     - `r11-spares.rst`_
+   * - t1
+     - d2adb7e
+     - tlb_resp_trial
+     - trial metal-only change: 32 gates rebuilt from spares, 91 nets rerouted; whole sign-off PASS, frozen 8 of 8
+     - +32.0
+     - 0
+     - +1.4
+     - n/a
+     - 0
+     - 0 cells added, moved or resized
+     - `t1-resp-trial.rst`_
 
 .. _r4-partitions-signoff.rst: r4-partitions-signoff.rst
 .. _rel11-release.rst: rel11-release.rst
+.. _r11-spares.rst: r11-spares.rst
+.. _t1-resp-trial.rst: t1-resp-trial.rst
 .. _r10-clock-branches.rst: r10-clock-branches.rst
 .. _r7-closure.rst: r7-closure.rst
 .. _r8-eco.rst: r8-eco.rst
