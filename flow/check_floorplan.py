@@ -28,8 +28,10 @@ PIN_SIDES = {
 }
 
 # Starting utilization counts cells, taps and macros over the core, as the specification sizes the
-# partitions. Fill and decap cells are left out.
+# partitions. Fill and decap cells are left out, and so are the spare cells, which came after the
+# outline was sized and are shown apart.
 UTILIZATION = {"tlb_bank": (45.0, 55.0), "tlb_resp": (45.0, 55.0)}
+SPARE = re.compile(r"^spare_g\d+_")
 FRONT_END_UTILIZATION = 50.0    # the specification's sizing, shown and not judged
 
 # Keep-out around SRAMs in a bank and around partitions at the top
@@ -320,11 +322,13 @@ def check(level, def_path, library, settings_path, limits_path):
     macros = {name: component for name, component in components.items() if component[0] in blocks}
     cells = {name: component for name, component in components.items() if name not in macros}
     macro_area = sum(sizes[component[0]][0] * sizes[component[0]][1] for component in macros.values())
-    cell_area = sum(sizes[component[0]][0] * sizes[component[0]][1] for component in cells.values()
-                    if not FILL_DECAP.match(component[0]))
+    cell_area = sum(sizes[component[0]][0] * sizes[component[0]][1] for name, component in cells.items()
+                    if not FILL_DECAP.match(component[0]) and not SPARE.match(name))
+    spare_area = sum(sizes[component[0]][0] * sizes[component[0]][1] for name, component in cells.items()
+                     if SPARE.match(name))
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    result = "%.1f%% (cells and taps %.0f, macros %.0f, core %.0f um2)" % (
-        utilization, cell_area, macro_area, core_area)
+    result = "%.1f%% (cells and taps %.0f, macros %.0f, core %.0f um2; spares %.0f apart)" % (
+        utilization, cell_area, macro_area, core_area, spare_area)
     # The target is the starting figure: after routing, clock and hold buffers have been added, so a
     # routed DEF shows it without a verdict.
     if level in UTILIZATION:
@@ -417,8 +421,10 @@ def check(level, def_path, library, settings_path, limits_path):
     report.add("non-scan flops", "none", "%d (%d scan, %d kept synchronizer flops)" % (len(plain), len(scan), kept),
                not plain, plain[:1])
     enabled = scan_enable_loads(design, components)
-    loose = sorted(name for name in scan if name not in enabled)
-    report.add("scan flops off scan_en", "none", str(len(loose)), not loose, loose[:1])
+    spares = {name for name in scan if SPARE.match(name)}
+    loose = sorted(name for name in scan - spares if name not in enabled)
+    report.add("scan flops off scan_en", "none but the spares", "%d (%d spare flops, tied low)" % (len(loose), len(spares)),
+               not loose, loose[:1])
 
     # LAYERS
     layer_checks(report, level, design, library, macros, limits_path, settings_path)
