@@ -511,10 +511,55 @@ the placed cell area without macros; utilization counts cells, taps and macros o
      - 0
      - 0 cells added, moved or resized
      - `t1-resp-trial.rst`_
+   * - rel12
+     - 6402b69
+     - tlb_bank
+     - release 1.2: make signoff and --release PASS (28 checks); the project's own checks 17 of 27 (see the record)
+     - +19.7
+     - 0
+     - +0.3
+     - none
+     - 0
+     - 14,094 routed, 2,133
+     - `rel12-release.rst`_
+   * - rel12
+     - 6402b69
+     - tlb_resp
+     - release 1.2: make signoff and --release PASS (27 checks)
+     - +32.0
+     - 0
+     - +1.4
+     - none, no allowance
+     - 0
+     - 24,671 routed, 3,426
+     - `rel12-release.rst`_
+   * - rel12
+     - 6402b69
+     - tlb_top
+     - release 1.2: make signoff and --release PASS (29 checks)
+     - +58.4
+     - 0
+     - +2.7
+     - none, no allowance
+     - 0
+     - 47,420 routed, 7,867
+     - `rel12-release.rst`_
+   * - rel12a
+     - d2adb7e, 6402b69
+     - every level
+     - release starts stopped during the build and the bank's sign-off (a stray process in the build folder)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `rel12-release.rst`_
 
 .. _r4-partitions-signoff.rst: r4-partitions-signoff.rst
 .. _rel11-release.rst: rel11-release.rst
 .. _r11-spares.rst: r11-spares.rst
+.. _rel12-release.rst: rel12-release.rst
 .. _t1-resp-trial.rst: t1-resp-trial.rst
 .. _r10-clock-branches.rst: r10-clock-branches.rst
 .. _r7-closure.rst: r7-closure.rst

@@ -154,7 +154,7 @@ Global route overflow          none                  none, no allowance
 
 The top's cell area less its spares is 7,682.9 um2, 1.5% over release 1.1's 7,571.1 um2, against
 the 1% allowed. Its hold and port buffers grew with the new clock tree (3,205 hold cells against
-3,024, 746 tree buffers against 454 at the tree step), and the ECO round's 55 ps target took more
+3,024; 721 tree buffers at the tree step of the last build, 454 in one without the band blockage), and the ECO round's 55 ps target took more
 area. That target is missed.
 
 Not checked here: the release runs of the next record check the scan shift, the four-state reset

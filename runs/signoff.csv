@@ -53,7 +53,7 @@ tlb_top,bench_cycles,3870
 tlb_top,bench_latency_max,10
 tlb_top,bench_latency_min,10
 tlb_top,bench_waves_per_cycle,1
-tlb_top,cell_area_um2,7866.6
+tlb_top,cell_area_um2,7866.78
 tlb_top,core_area_um2,46621.1
 tlb_top,die_area_um2,46621.1
 tlb_top,excepted_endpoints,516
@@ -66,4 +66,4 @@ tlb_top,power_mw,296.5
 tlb_top,setup_slack_ns,0.058366
 tlb_top,synth_cells,25412
 tlb_top,timed_endpoints,51338
-tlb_top,wire_length_um,729751
+tlb_top,wire_length_um,729810

@@ -17,62 +17,76 @@ same cycle. It is built as four hardened lookup banks (`tlb_bank`), a hardened r
 |---|---|---|
 | 1.0 | 416016c | signed off: every level SIGNOFF PASS in `make signoff` and `signoff run --release` from a clean clone (run rel1, [runs/rel1-release.rst](runs/rel1-release.rst)) |
 | 1.1 | bbd6f69 | signed off: every level SIGNOFF PASS in `make signoff` and `signoff run --release` from a clean clone (run rel11, [runs/rel11-release.rst](runs/rel11-release.rst)) |
+| 1.2 | 6402b69 | signed off: every level SIGNOFF PASS in `make signoff` and `signoff run --release` from a clean clone (run rel12, [runs/rel12-release.rst](runs/rel12-release.rst)); the project's own release checks: 17 of 27 pass, see Open |
 
-Release 1.1 is commit bbd6f69; release 1.0 is commit 416016c, and each stays buildable from its
-commit. Release 1.1 holds run r9 ([runs/r9-hold-and-clock.rst](runs/r9-hold-and-clock.rst)): hold
-repair to margins derived in the specification, only at the ends that miss them, the top's hold
-repaired on its extracted routes, the response no longer clocked late, and the top's clock tree of
-BUFx8 and BUFx12; and run r10 ([runs/r10-clock-branches.rst](runs/r10-clock-branches.rst)): two of
-the top's tree buffers sized in its ECO round, so that the two halves of its tree are alike and the
-response's pin is fed after the banks' by the difference in their own trees. It takes the hold
-cells from 18,700 to 5,155 and the routed cells from 138,811 to 122,793. The figures below are
-release 1.1's, from its `make signoff` and `signoff run --release` runs (run rel11, commit bbd6f69),
+Release 1.2 is commit 6402b69; releases 1.1 (bbd6f69) and 1.0 (416016c) stay buildable from their
+commits. Release 1.2 holds run r11 ([runs/r11-spares.rst](runs/r11-spares.rst)): groups of spare
+cells in every level (the specification's Spare cells), with a hold guard on the partitions' inputs,
+a bank kept clear of spares beside its SRAMs, the top's north band held to 30% full during global
+placement, two of the top's leaf buffers resized by entries that name the buffer they expect, and
+the top's ECO round aimed at 55 ps. The metal-only ECO flow (`make trial-tlb_resp`, see
+[doc/integration.rst](doc/integration.rst)) was rehearsed on release 1.2's response in trial t1
+([runs/t1-resp-trial.rst](runs/t1-resp-trial.rst)), which is not part of the release: 32 gates
+rebuilt from spares, 91 nets routed again, SIGNOFF PASS with its frozen check. The figures below are
+release 1.2's, from its `make signoff` and `signoff run --release` runs (run rel12, commit 6402b69),
 unless a row names another run. The RTL is the freeze of b87aed9
 ([runs/f1-rtl-freeze.rst](runs/f1-rtl-freeze.rst)) with one change: the top's scan ports grew to 20
 bits for an eighth clk chain.
+
+- Closed: releases 1.0, 1.1 and 1.2. For release 1.2: the whole sign-off of every level and the
+  release runs (SIGNOFF PASS); the spare targets on every level's final DEF (`make check-spares`);
+  the metal-only ECO flow and its trial on the response (SIGNOFF PASS, frozen 8 of 8); flat timing in
+  both modes at SS and FF; the four-state reset check; the IR sum; the clock targets (whole design
+  within 35 ps at SS and 25 ps at FF, the levels' register means within 10 ps); setup at SS of every
+  level and flat at least release 1.1's less 5 ps and release 1.0's; hold at FF of every level and
+  flat; hold cells at most 10% over release 1.1's (`make hold-count`); the bank's and the response's
+  cell area and power, less the spares, at most 1% over release 1.1's, and the top's power; SLVT; the
+  die area goals; no overflow allowance at any level.
+- Open: the scan shift bench (locked) counts the spare flops, which stay off the chains, as scan
+  flops that no chain holds and stops (`scan-shift-LEVEL` and two selftests), pending;
+  `make scan-shift-without-spares` stands in, and all 20 chains shift. `check-buses` finds the far
+  ends of three buses partly in channels 1, 3 and 4 (85 of the configuration bus's 256 in channel 4),
+  pushed out of the north band by the blockage that ended the top's global route overflow, and
+  `check-selftest` misses its far-end case since its good input is this top. The top's cell area less
+  its spares is 7,683.1 um2, 1.5% over release 1.1's against 1%: its new clock tree (721 buffers at
+  the tree step, 454 in a build without the band blockage) and the ECO round's 55 ps setup target. The release's floorplan checks
+  ran a script that counted the spare flops as scan flops off `scan_en`; the script of 32eb9f3 passes
+  on the release's layouts. Clock network power is not split this time (`make power-split` not run);
+  sign-off gives 1.40, 1.76 and 6.50 mW. The bank's hold at FF is +0.3 ps and its VSS drop 0.71%
+  against 0.75%. From release 1.1: the timing views leave out exceptions with `-through` or `-to`, and
+  shift mode timed with the kit's Liberty leaves out the registers behind clock gates. See
+  [runs/rel12-release.rst](runs/rel12-release.rst), [runs/r11-spares.rst](runs/r11-spares.rst) and
+  the integration notes' list of what was not checked.
 
 The project holds the RTL, the testbench, the constraints, the layout flow of the three levels to
 GDS, the project's own checks and the hand-off views (`make handoff`, see
 [doc/integration.rst](doc/integration.rst)).
 
-- Closed: releases 1.0 and 1.1. For release 1.1: the whole sign-off of every level and the release
-  runs (SIGNOFF PASS), flat timing in both modes at SS and FF, the scan shift through all 20 chains,
-  the four-state reset check, the IR sum, the bus plan and the floorplan targets on the routed
-  design; hold cells at most half of release 1.0's at every level (`make hold-count`); the whole
-  design's clock arrival within 35 ps at SS and 25 ps at FF, and the levels' mean arrivals within
-  10 ps at both; cell area and power of every level at most release 1.0's; setup of every level and
-  flat at least release 1.0's; no overflow allowance at any level; fill_ready's budget.
-- Open: the response's and the top's clock networks take 0.11 and 0.24 mW more than in release 1.0
-  (each level's total power is below it); the top's own register skew rose to 24.8 ps at SS (18.4 in
-  run r9) with the east half's larger first buffer, inside the whole design's 25.1 ps; the timing
-  views leave out exceptions with `-through` or `-to`; shift mode timed with the kit's Liberty
-  leaves out the registers behind clock gates; the bank's IR margin on VSS is thin (0.71% against
-  0.75%). See [runs/rel11-release.rst](runs/rel11-release.rst),
-  [runs/r10-clock-branches.rst](runs/r10-clock-branches.rst) and the integration notes' list of
-  what was not checked.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | SIGNOFF PASS: whole runs bank 28 checks, response 27, top 29; release runs bank 29, response 28, top 30 | rel11, bbd6f69 |
-| Main clock, routed, SS, extracted, both modes | 889 ps, WNS >= 0 | bank +23.4 ps, response +25.0 ps, top +50.7 ps (sign-off, each level against the partitions' views; release 1.0: +14.1, +16.8, +47.5) | rel11, bbd6f69 |
-| Hold at FF, both modes | >= 0 | bank +1.0 ps, response +2.3 ps, top +1.9 ps (sign-off; margins of 2, 2 and 6 ps over the 8 ps uncertainty spent in repair) | rel11, bbd6f69 |
-| Flat timing across the levels, SS and FF, both modes | WNS >= 0 | setup +39.0 ps, hold +1.0 ps (`make flat-timing`; release 1.0: +24.3, +5.2) | rel11, bbd6f69 |
-| Hold cells | at most half of release 1.0's: 935, 1,680, 3,930 | bank 257, response 1,103, top 3,024 (`make hold-count`; release 1.0: 1,875, 3,362, 7,861) | rel11, bbd6f69 |
-| Clock arrival across the levels | whole design within 35 ps at SS, 25 ps at FF; levels' means within 10 ps | 322.4 to 347.5 ps at SS (25.1 ps), 189.6 to 210.1 ps at FF (20.6 ps); register means 6.8 ps apart at SS, 4.6 ps at FF (8.1 and 6.6 with the banks' SRAMs as groups); own skew at SS / FF: top 24.8 / 20.4, bank 13.6 / 9.8, response 14.7 / 8.2 ps; release 1.0: 52.2 and 35.7 ps, means 31.9 ps apart at SS | rel11, bbd6f69 |
-| Cell area and power | at most release 1.0's | bank 2,118.49 um2, 61.82 mW; response 3,368.88 um2, 11.461 mW; top 7,571.1 um2, 295.98 mW (sign-off); clock network 1.441, 1.886, 5.554 mW (`make power-split`; release 1.0: 1.443, 1.781, 5.319) | rel11, bbd6f69 |
-| SLVT share of cells, each level | <= 35% | bank 6.0%, response 12.0%, top 4.8% (`make check-final-LEVEL`; release 1.0: 1.9%, 10.4%, 1.5%) | rel11, bbd6f69 |
-| Cells | about 113,000 | 92,729 synthesized and 109,576 placed at RTL freeze; 122,793 routed with the trees, hold and port buffers (4 x 13,972 + 24,134 + 42,771) | f1; r9, r10 |
-| Outline | about 2.5:1, banks about 1:2.5; die area goals | 356.0 x 131.0 um (2.72:1, 46,621 um2 of 46,650), banks 48.2 x 125.0 um (6,021 of 6,025), response 5,589 of 5,595 | rel11 (as r7) |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | SIGNOFF PASS: whole runs bank 27 checks, response 26, top 28; release runs bank 28, response 27, top 29 (lock N/A in the clone; `signoff lock` passes in the checkout) | rel12, 6402b69 |
+| Main clock, routed, SS, extracted, both modes | 889 ps, WNS >= 0; at least release 1.1's less 5 ps and release 1.0's | bank +19.7 ps, response +32.0 ps, top +58.4 ps (sign-off; release 1.1: +23.4, +25.0, +50.7; release 1.0: +14.1, +16.8, +47.5) | rel12, 6402b69 |
+| Hold at FF, both modes | >= 0 | bank +0.3 ps, response +1.4 ps, top +2.7 ps (sign-off) | rel12, 6402b69 |
+| Flat timing across the levels, SS and FF, both modes | WNS >= 0; setup at least +34.0 ps | setup +36.7 ps, hold +1.0 ps (`make flat-timing`; release 1.1: +39.0, +1.0) | rel12, 6402b69 |
+| Hold cells | at most 10% over release 1.1's: 283, 1,213, 3,326 | bank 275, response 1,109, top 3,205 (`make hold-count`; release 1.1: 257, 1,103, 3,024) | rel12, 6402b69 |
+| Clock arrival across the levels | whole design within 35 ps at SS, 25 ps at FF; levels' means within 10 ps | 340.2 to 370.0 ps at SS (29.8 ps), 202.2 to 219.3 ps at FF (17.1 ps); register means 9.1 ps apart at SS, 5.5 ps at FF (13.8 and 7.5 with the banks' SRAMs as groups) | rel12, 6402b69 |
+| Cell area and power, less the spares | at most 1% over release 1.1's | bank 2,132.65 um2 (2,103.26 less spares), 61.76 mW; response 3,426.26 um2 (3,377.27), 11.372 mW; top 7,866.78 um2 (7,683.07, 1.5% over 7,571.1: missed), 296.50 mW (sign-off; spares' leakage at TT 0.0003, 0.0005, 0.0019 mW) | rel12, 6402b69 |
+| Spares | at least 1% of standard cells; every cell within 20 um of a complete group; groups legal, tied only, unchanged | bank 240 (1.70%), response 400 (1.62%), top 1,500 (3.16%); farthest cell 11.25, 11.62, 7.52 um; all PASS (`make check-spares`) | rel12, 6402b69 |
+| Metal-only trial on the response | SIGNOFF PASS with [frozen] | SIGNOFF PASS, frozen 8 of 8: 0 cells added, removed, resized or moved, 91 nets rerouted, V4 to M6 unchanged; setup +32.0, hold +1.4 ps | t1, d2adb7e |
+| SLVT share of cells, each level | <= 35% | bank 5.6%, response 12.6%, top 1.4% (`make check-final-LEVEL`) | rel12, 6402b69 (check of 32eb9f3) |
+| Cells | about 113,000 | 92,729 synthesized and 109,576 placed at RTL freeze; 128,467 routed with the trees, hold and port buffers and 2,860 spares (4 x 14,094 + 24,671 + 47,420) | f1; rel12 |
+| Outline | about 2.5:1, banks about 1:2.5; die area goals | 356.0 x 131.0 um (2.72:1, 46,621 um2 of 46,650), banks 48.2 x 125.0 um (6,021 of 6,025), response 5,589 of 5,595 | rel12 (as r7) |
 | Channels | <= 12 um | 8.09 to 8.12 um | r7; rel1 |
 | Throughput | 1 wave a cycle | 1.000 waves a cycle (workload run) | sign-off bench, rel11 |
 | Latency, every port and lane | <= 13, one value | 10 to 10 cycles; extra pass p at 10 + 5(p-1) | sign-off bench, rel11 |
 | Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 100% and 100% at every level; 30 of 30 and 20 of 20 at every level | r7; rel11 (the RTL and bench are unchanged) |
-| Scan | chains of at most 1,500 flops, every chain shifts | 20 of 20 chains shift through the routed netlists; the top's clk chains hold 1,377 or 1,378 (r9) | rel11, bbd6f69 |
-| Reset | no control output unknown | 10 of 10 control outputs known after reset and under a wave (routed, four-state) | rel11, bbd6f69 |
-| Static IR drop | <= 3% per rail; partitions 0.75%, top 2.25% | bank 0.67% and 0.71%, response 0.19% and 0.17%, top 1.29% and 1.62%; sum 1.96% and 2.33% (VDD, VSS) | rel11, bbd6f69 |
-| Router violations, LVS | none | 0 at every level; LVS clean (sign-off) | rel11, bbd6f69 |
-| Global route overflow | none over the held-back room | none at any level, no allowance | r9, r10 |
-| Bus plan | as planned | `make check-buses` passes on the routed top | rel11, bbd6f69 |
+| Scan | chains of at most 1,500 flops, every chain shifts | 20 of 20 chains shift through copies of the routed netlists without the spare flops (`make scan-shift-without-spares`); the locked bench refuses the netlists themselves (pending); the top's clk chains hold 1,377 or 1,378 (r9) | rel12, 6402b69 |
+| Reset | no control output unknown | 10 of 10 control outputs known after reset and under a wave (routed, four-state) | rel12, 6402b69 |
+| Static IR drop | <= 3% per rail; partitions 0.75%, top 2.25% | bank 0.67% and 0.71%, response 0.16% and 0.15%, top 1.34% and 1.69%; sum 2.01% and 2.39% (VDD, VSS) | rel12, 6402b69 |
+| Router violations, LVS | none | 0 at every level; LVS clean (sign-off) | rel12, 6402b69 |
+| Global route overflow | none over the held-back room | none at any level, no allowance (the top's north band held to 30% during global placement) | r11, rel12 |
+| Bus plan | as planned | missed: `make check-buses` fails 3 of 95 rows, the far ends of lookup port 3, the lane side-band and the configuration bus partly in channels | rel12, 6402b69 |
 
 The runs are recorded in [runs/](runs/README.rst), with excerpts of the sign-off reports.
 
@@ -101,8 +115,8 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks at every level, the
 bank's flow through placement with its checks, the equivalence proof of the placed bank against the
 RTL, the early sign-off check of every level, the floorplan target check of every placed level (the
-top placed against early partition views) and the IR-sum and hold-count checks' selftests, and ends with a line that
-counts the passed and failed steps.
+top placed against early partition views) and the selftests of the IR-sum, hold-count and spare
+checks, and ends with a line that counts the passed and failed steps.
 
 The release flow, outside CI:
 
@@ -126,7 +140,13 @@ The release flow, outside CI:
   [doc/integration.rst](doc/integration.rst)).
 - `make signoff SIGNOFF_JOBS=8`: every level rebuilt to GDS, the sign-off command whole on each, then
   the project's own checks, their selftests and the hand-off views, ending with a line for each and a
-  verdict (50 min and 18.5 GB at most in run rel11, from a clean clone).
+  verdict (57 min and 17.7 GB at most in run rel12, from a clean clone).
+- `make check-spares`: the spare targets on every level's final DEF (`make check-spares-checks`, its
+  selftest); `make scan-shift-without-spares`: the scan shift on copies of the netlists without the
+  spare flops.
+- `make trial-tlb_resp`, `make trial-signoff-tlb_resp`, `make trial-flat-timing`: the metal-only trial
+  on the response, its sign-off and flat timing with it (`make eco-patch-checks`: the patch checks on
+  bad patches); see [doc/integration.rst](doc/integration.rst).
 
 Other targets: `make bench` (every testbench run in Verilator), `make -C model/murphi model` (the
 protocol models, outside CI, about 2 minutes).
