@@ -342,11 +342,16 @@ Cell               Master                  Count Use
 ``tie``            ``TIELOx1_ASAP7_75t_L`` 1     holds every input of the group low
 ================== ======================= ===== ============================================
 
-Each cell is named ``spare_gNNN_<cell>``, and the group's inputs, the flop's clock, scan enable and
-scan input among them, share the net ``spare_gNNN_low``. Outputs stay open. A complex gate serves a
-simpler function with some inputs left tied, so eight gates cover most changes. The flops are left
-off the scan chains and off the clock trees: a spare flop that a change puts to use is clocked from
-the nearest leaf buffer by metal, and stays out of the chains until the next full layout.
+Each cell is named ``spare_gNNN_<cell>``, and the group's gate inputs and the flop's D share the net
+``spare_gNNN_low``. Gate outputs stay open. A complex gate serves a simpler function with some inputs
+left tied, so eight gates cover most changes. The flops are built as the level's other scan flops: the
+clock pin on the clock tree of ``clk`` (an ungated branch), the scan enable on ``scan_en``, and the
+scan input and QN stitched into the level's chains by location, each chain still at most 1,500 flops.
+A spare flop is thus shift-tested with the rest, a scan bench counts no scan flop off the chains, and
+a change that puts one to use needs no clock route: it moves D off the tie net and adds loads to the
+QN net, and leaves the clock, scan enable and chain as built. A spare flop counts as unused while it
+is clocked from ``clk``, enabled from ``scan_en`` and on a chain, with its D tied and its QN reaching
+scan inputs only; once its D leaves the tie net or its QN reaches anything else, it is in use.
 
 Count. A change of about 40 gates and 4 flops in one unit must find its spares within 20 um of the
 logic that it touches. A group holds eight gates and a flop, so such a change needs five groups in
@@ -365,7 +370,8 @@ the east strip.
 
 ``make check-spares`` judges each level's final DEF against the placed one: at least 1% of the
 standard cells are spares, every standard cell lies within 20 um of a complete group, and the groups
-are legally placed, tied and nothing else, and unchanged since placement. The spares' area and
+are legally placed, tied and nothing else (the flops: unused as above), and unchanged since placement
+but for the flops' clock, scan and QN pins, which the tree and the chains connect later. The spares' area and
 leakage are in the integration notes.
 
 Floorplan

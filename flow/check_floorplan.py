@@ -422,9 +422,9 @@ def check(level, def_path, library, settings_path, limits_path):
                not plain, plain[:1])
     enabled = scan_enable_loads(design, components)
     spares = {name for name in scan if SPARE.match(name)}
-    loose = sorted(name for name in scan - spares if name not in enabled)
-    report.add("scan flops off scan_en", "none but the spares", "%d (%d spare flops, tied low)" % (len(loose), len(spares)),
-               not loose, loose[:1])
+    loose = sorted(name for name in scan if name not in enabled)
+    report.add("scan flops off scan_en", "none, spare flops too", "%d (%d of them spare flops)" % (
+        len(loose), len(spares & set(loose))), not loose, loose[:1])
 
     # LAYERS
     layer_checks(report, level, design, library, macros, limits_path, settings_path)

@@ -29,6 +29,27 @@ MIX_MASTERS = list(dict.fromkeys(MIX.values()))
 TIE_KIND = "tie"
 TIE_PIN = "L"
 SPARE_NAME = re.compile(r"^(spare_g\d{3,})_(\w+)$")
+TIE_NET = re.compile(r"^spare_g\d{3,}_low$")
+
+# SPARE FLOPS
+# The flop is on the clock tree and on a scan chain from placement on, and only its D is tied. These
+# pins are judged by where they lead, not against the placed DEF, since the tree and the chains are
+# built after it.
+FLOP_KIND = "flop"
+FLOP_DATA = "D"
+FLOP_OUTPUT = "QN"
+FLOP_LINKED = ("CLK", "SE", "SI", FLOP_OUTPUT)
+CLOCK_PORT = "clk"
+SCAN_ENABLE_PORT = "scan_en"
+SCAN_INPUT_PORT = re.compile(r"^scan_in(?:\[(\d+)\])?$")
+SCAN_OUTPUT_PORT = re.compile(r"^scan_out(?:\[(\d+)\])?$")
+BUFFER = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
+THROUGH_CLOCK = (BUFFER, INVERTER, CLOCK_GATE)
+THROUGH_ENABLE = (BUFFER,)
+THROUGH_CHAIN = (BUFFER, INVERTER)
+TRACE_DEPTH = 64    # nets on the way back from a pin to its source
 NOT_LOGIC = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 TURNED = {"E", "W", "FE", "FW"}
@@ -173,8 +194,8 @@ class Design:
         self.units = None
         self.rows = []
         self.components = {}     # name: (master, status, x, y, orient)
-        self.nets = {}           # spare nets and nets that touch a spare: name: [(instance, pin)]
-        self.special = {}        # the same from SPECIALNETS, named pins only
+        self.nets = {}           # name: [(instance, pin)], ("PIN", port) for a port
+        self.special = {}        # spare nets and nets that touch a spare, from SPECIALNETS, named pins only
 
 
 def unescape(name):
@@ -321,12 +342,11 @@ def read_def(path):
                     else:
                         raise unreadable(number, line)
             if stripped.endswith(";") and (stripped == ";" or stripped[-2].isspace()):
-                if is_spare_net(net, connections):
-                    if section == "NETS":
-                        design.nets[net] = connections
-                    else:
-                        design.special[net] = [(instance, pin) for instance, pin in connections
-                                               if instance not in ("*", "PIN")]
+                if section == "NETS":
+                    design.nets[net] = connections
+                elif is_spare_net(net, connections):
+                    design.special[net] = [(instance, pin) for instance, pin in connections
+                                           if instance not in ("*", "PIN")]
                 read_count += 1
                 net = None
     if skipped or section:
@@ -368,6 +388,127 @@ def parse_component(words):
     return name, (master, status, x, y, orient)
 
 
+# CONNECTIVITY
+class Netlist:
+    def __init__(self, design, macros):
+        self.design = design
+        self.macros = macros
+        self.net_of = {}
+        for net, connections in design.nets.items():
+            for connection in connections:
+                if connection[0] != "PIN":
+                    self.net_of.setdefault(connection, net)
+
+    def master(self, instance):
+        component = self.design.components.get(instance)
+        if component is None:
+            raise Fault(f"{self.design.path}: a net names {instance}, which is no component")
+        return self.macros[component[0]]
+
+    def direction(self, instance, pin):
+        master = self.master(instance)
+        if pin not in master.pins:
+            raise Fault(f"{self.design.path}: a net names {instance} {pin}, a pin that {master.name} lacks")
+        return master.pins[pin][0]
+
+    def outputs(self, instance):
+        return [pin for pin, (direction, use) in self.master(instance).pins.items()
+                if direction == "OUTPUT" and use not in SUPPLY_USES]
+
+    def drivers(self, net):
+        connections = self.design.nets.get(net, [])
+        cells = [connection for connection in connections
+                 if connection[0] != "PIN" and self.direction(*connection) == "OUTPUT"]
+        return cells or [connection for connection in connections if connection[0] == "PIN"]
+
+    def through(self, instance, kinds):
+        """The input pin by which a signal passes the instance, if its master is of one of the kinds."""
+        master = self.master(instance)
+        if not any(kind.match(master.name) for kind in kinds):
+            return None
+        if CLOCK_GATE.match(master.name):
+            return "CLK" if "CLK" in master.pins else None
+        inputs = [pin for pin, (direction, use) in master.pins.items()
+                  if direction == "INPUT" and use not in SUPPLY_USES]
+        return inputs[0] if len(inputs) == 1 else None
+
+    def source(self, net, kinds):
+        """What drives the net, back through the kinds of cell given: ("PIN", port), the (instance, pin)
+        where the trace stops, or a text where it cannot go on."""
+        seen = set()
+        while len(seen) < TRACE_DEPTH:
+            if net in seen:
+                return f"a loop at net {net}"
+            seen.add(net)
+            drivers = self.drivers(net)
+            if len(drivers) != 1:
+                return f"{len(drivers)} drivers of net {net}"
+            driver = drivers[0]
+            pin = None if driver[0] == "PIN" else self.through(driver[0], kinds)
+            if pin is None:
+                return driver
+            if (driver[0], pin) not in self.net_of:
+                return f"{driver[0]} with its {pin} open"
+            net = self.net_of[(driver[0], pin)]
+        return f"more than {TRACE_DEPTH} cells"
+
+    def loads(self, instance, pin):
+        """The pins that an output reaches, on through buffers and inverters; ports as ("PIN", port)."""
+        start = self.net_of.get((instance, pin))
+        reached, seen, nets = [], set(), [start] if start else []
+        while nets:
+            net = nets.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for connection in self.design.nets[net]:
+                if connection[0] == "PIN":
+                    reached.append(connection)
+                elif self.direction(*connection) == "OUTPUT":
+                    continue
+                elif self.through(connection[0], THROUGH_CHAIN) == connection[1]:
+                    nets.extend(self.net_of[(connection[0], output)] for output in self.outputs(connection[0])
+                                if (connection[0], output) in self.net_of)
+                else:
+                    reached.append(connection)
+        return reached
+
+    def is_scan_flop(self, instance):
+        pins = self.master(instance).pins
+        return all(pin in pins for pin in ("CLK", "SE", "SI"))
+
+    def is_scan_input(self, connection):
+        if connection[0] == "PIN":
+            return bool(SCAN_OUTPUT_PORT.match(connection[1]))
+        return connection[1] == "SI" and self.is_scan_flop(connection[0])
+
+    def chain(self, flop):
+        """(chain, position) of a scan flop, its position counted from 1 at the scan input port, or
+        (None, why not)."""
+        position, instance, seen = 1, flop, {flop}
+        while True:
+            where = "its SI" if instance == flop else f"the chain ahead of it, at {instance} SI,"
+            if (instance, "SI") not in self.net_of:
+                return None, f"{where} is open"
+            source = self.source(self.net_of[(instance, "SI")], THROUGH_CHAIN)
+            if isinstance(source, tuple):
+                if source[0] == "PIN" and SCAN_INPUT_PORT.match(source[1]):
+                    return int(SCAN_INPUT_PORT.match(source[1]).group(1) or 0), position
+                if source[0] != "PIN" and source[0] not in seen and self.is_scan_flop(source[0]):
+                    seen.add(source[0])
+                    position += 1
+                    instance = source[0]
+                    continue
+            return None, f"{where} leads back to {self.describe(source)}, not to a scan input port"
+
+    def describe(self, connection):
+        if isinstance(connection, str):
+            return connection
+        if connection[0] == "PIN":
+            return f"port {connection[1]}"
+        return f"{connection[0]} {connection[1]} ({self.design.components[connection[0]][0]})"
+
+
 # JUDGING
 class Level:
     def __init__(self, name):
@@ -375,6 +516,8 @@ class Level:
         self.checks = []        # (check, verdict text, faults)
         self.figures = {}
         self.fault = None
+        self.states = {}        # spare: unused, in use, faulty, or tie for the tie cells
+        self.flops = {}         # spare flop: (clock net, scan chain, position in it)
 
     @property
     def passed(self):
@@ -578,13 +721,19 @@ def judge(design, reference, macros, sites, leakage):
                                       "in the rows' orientation, overlapping nothing", faults))
 
     # TIES
+    # The flop's D belongs on the tie net, but the flop rule below judges the flop's pins.
     faults = []
     pin_nets = spare_pin_nets(design)
     for group in sorted(groups):
         tie_net = f"{group}_low"
         allowed = set()
         for kind, name in sorted(groups[group].items()):
+            if kind == FLOP_KIND:
+                allowed.add((name, FLOP_DATA))
+                allowed.update((name, pin) for pin in FLOP_LINKED)
+                continue
             master = macros[components[name][0]]
+            used = untied = False
             for pin, (direction, use) in sorted(master.pins.items()):
                 if use in SUPPLY_USES:
                     continue
@@ -594,10 +743,15 @@ def judge(design, reference, macros, sites, leakage):
                     allowed.add((name, pin))
                     if not nets:
                         faults.append(f"{name} {pin} is not tied")
+                        untied = True
                     elif nets != [tie_net]:
                         faults.append(f"{name} {pin} is on {', '.join(nets)}, not on its tie net {tie_net}")
+                        used = True
                 elif nets:
                     faults.append(f"{name} {pin} has a connection ({', '.join(nets)})")
+                    used = True
+            level.states[name] = ("tie" if kind == TIE_KIND else "in use" if used else "faulty" if untied
+                                  else "unused")
         if tie_net not in design.nets:
             faults.append(f"{group} has no net {tie_net}")
         else:
@@ -607,8 +761,55 @@ def judge(design, reference, macros, sites, leakage):
     for (name, pin), nets in sorted(pin_nets.items()):
         if name in components and name in spares and pin not in macros[components[name][0]].pins:
             faults.append(f"{name} has no pin {pin}, yet {', '.join(nets)} names it")
-    level.checks.append(("ties", f"{len(groups)} tie nets, each with its tie cell's {TIE_PIN} and its group's inputs "
-                                 "only; every other output open", faults))
+    level.checks.append(("ties", f"{len(groups)} tie nets, each with its tie cell's {TIE_PIN}, its gates' inputs "
+                                 f"and its flop's {FLOP_DATA} only; every gate output open", faults))
+
+    # FLOPS
+    # A spare flop is unused while it is clocked from the clock port, enabled from the scan enable
+    # port, on a scan chain from a scan input port, and its D is tied and its QN reaches scan inputs
+    # alone. One whose D leaves the tie net, or whose QN reaches anything but a scan input, is in use
+    # and fails the check, as a gate in use fails the ties check.
+    faults = []
+    netlist = Netlist(design, macros)
+    for group in sorted(groups):
+        name = groups[group].get(FLOP_KIND)
+        if name is None or components[name][0] != MIX[FLOP_KIND]:
+            continue
+        tie_net = f"{group}_low"
+        uses, wrong = [], []
+        data = pin_nets.get((name, FLOP_DATA), [])
+        if not data:
+            wrong.append(f"{name} {FLOP_DATA} is not tied")
+        elif data != [tie_net]:
+            uses.append(f"{name} is in use: its {FLOP_DATA} is on {', '.join(data)}, off its tie net {tie_net}")
+        loads = netlist.loads(name, FLOP_OUTPUT)
+        uses.extend(f"{name} is in use: its {FLOP_OUTPUT} reaches {netlist.describe(load)}, not a scan input"
+                    for load in loads if not netlist.is_scan_input(load))
+        if not loads:
+            wrong.append(f"{name} is off the scan chains: its {FLOP_OUTPUT} reaches no scan input")
+        clock = netlist.net_of.get((name, "CLK"))
+        source = netlist.source(clock, THROUGH_CLOCK) if clock else "nothing: CLK is open"
+        if source != ("PIN", CLOCK_PORT):
+            wrong.append(f"{name} is not clocked: its CLK leads back to {netlist.describe(source)}, not to port "
+                         f"{CLOCK_PORT}")
+        enable = netlist.net_of.get((name, "SE"))
+        source = netlist.source(enable, THROUGH_ENABLE) if enable else "nothing: SE is open"
+        if source != ("PIN", SCAN_ENABLE_PORT):
+            wrong.append(f"{name} is off the scan enable: its SE leads back to {netlist.describe(source)}, not "
+                         f"through buffers to port {SCAN_ENABLE_PORT}")
+        chain, position = netlist.chain(name)
+        if chain is None:
+            wrong.append(f"{name} is off the scan chains: {position}")
+            position = None
+        faults.extend(uses + wrong)
+        level.states[name] = "in use" if uses else "faulty" if wrong else "unused"
+        level.flops[name] = (clock or "", chain, position)
+    unused = sum(level.states[name] == "unused" for name in level.flops)
+    in_use = sum(level.states[name] == "in use" for name in level.flops)
+    level.figures.update(flops_unused=unused, flops_in_use=in_use)
+    level.checks.append(("flops", f"{unused} spare flops unused: clocked from port {CLOCK_PORT}, SE from port "
+                                  f"{SCAN_ENABLE_PORT}, {FLOP_DATA} tied, on a scan chain, {FLOP_OUTPUT} to scan "
+                                  f"inputs only; {in_use} in use", faults))
 
     # UNCHANGED SINCE PLACEMENT
     faults = []
@@ -632,17 +833,19 @@ def judge(design, reference, macros, sites, leakage):
             if old[1] != new[1]:
                 faults.append(f"{name} was {old[1]}, is {new[1]}")
         old_pins, new_pins = spare_pin_nets(reference), pin_nets
-        for key in sorted(set(old_pins) | set(new_pins)):
+        linked = {(name, pin) for name in before | spares for pin in FLOP_LINKED
+                  if SPARE_NAME.match(name).group(2) == FLOP_KIND}
+        for key in sorted((set(old_pins) | set(new_pins)) - linked):
             if key[0] in before | spares and old_pins.get(key) != new_pins.get(key):
                 faults.append(f"{key[0]} {key[1]} was on {', '.join(old_pins.get(key, [])) or 'no net'}, is on "
                               f"{', '.join(new_pins.get(key, [])) or 'no net'}")
-        for net in sorted(name for name in set(reference.nets) | set(design.nets) if name.startswith("spare_g")):
+        for net in sorted(name for name in set(reference.nets) | set(design.nets) if TIE_NET.match(name)):
             old, new = sorted(reference.nets.get(net, [])), sorted(design.nets.get(net, []))
             if old != new:
                 changed = ", ".join(" ".join(pin) for pin in sorted(set(old) ^ set(new))[:4])
                 faults.append(f"{net} held {len(old)} pins at placement and holds {len(new)}, changed: {changed}")
-    level.checks.append(("unchanged", f"{len(spares)} spare cells and their nets as in {reference.path.name}",
-                         faults))
+    level.checks.append(("unchanged", f"{len(spares)} spare cells and their tie nets as in {reference.path.name}, "
+                                      f"the flops' {', '.join(FLOP_LINKED)} aside", faults))
     return level
 
 
@@ -689,6 +892,8 @@ def print_level(level):
     leakage = (f"{figures['leakage']:.6f} mW at TT ({figures['leakage_source']})"
                if figures["leakage"] is not None else "leakage unknown")
     print(f"{prefix}: {figures['area']:.3f} um2, {leakage}")
+    if "flops_unused" in figures:
+        print(f"{prefix}: spare flops {figures['flops_unused']} unused, {figures['flops_in_use']} in use")
     for check, verdict, faults in level.checks:
         if not faults:
             print(f"{prefix}: {check} PASS, {verdict}")
@@ -703,7 +908,8 @@ def print_level(level):
 
 COLUMNS = ["Level", "Groups", "Spare cells", "Standard cells", "Share (%)"] + \
     [master.replace("_ASAP7_75t_L", "") for master in MIX_MASTERS] + \
-    ["Area (um2)", "Leakage TT (mW)", "Farthest (um)", "Farthest cell", "Fewest groups in reach", "Result"]
+    ["Area (um2)", "Leakage TT (mW)", "Farthest (um)", "Farthest cell", "Fewest groups in reach", "Flops unused",
+     "Flops in use", "Result"]
 
 
 def table_rows(levels):
@@ -722,6 +928,7 @@ def table_rows(levels):
                     + [str(figures["mix"].get(master, 0)) for master in MIX_MASTERS]
                     + [f"{figures['area']:.3f}", shown(figures["leakage"], ".6f"), shown(figures["distance"], ".2f"),
                        figures["farthest"] or "-", shown(figures["fewest"], "d"),
+                       shown(figures.get("flops_unused"), "d"), shown(figures.get("flops_in_use"), "d"),
                        "PASS" if level.passed else "FAIL"])
     return rows
 
@@ -751,7 +958,8 @@ def main():
     parser.add_argument("--liberty", action="append", type=Path, default=[],
                         help="typical-corner Liberty file of the spare cells' Vt, .lib or .lib.gz")
     parser.add_argument("--table", action="append", type=Path, default=[], help="figures table, .csv or .rst")
-    parser.add_argument("--list", type=Path, help="CSV of every spare cell: level, name, cell, place")
+    parser.add_argument("--list", type=Path, help="CSV of every spare cell: level, name, cell, place, state, and "
+                                                  "a flop's clock net, scan chain and position in it")
     arguments = parser.parse_args()
     if len(arguments.defs) % 2:
         parser.error("the DEFs go in pairs: final, then placed")
@@ -777,14 +985,18 @@ def main():
                 raise Fault(library_fault)
             design = read_def(final)
             level.name = design.name
-            for name in sorted(name for name in design.components if SPARE_NAME.match(name)):
-                master, _, x, y, orient = design.components[name]
-                spares.append((design.name, name, master, f"{x / design.units:g}", f"{y / design.units:g}", orient))
+            places = [(name, *design.components[name]) for name in sorted(design.components)
+                      if SPARE_NAME.match(name)]
             reference = read_def(placed)
             masters = {design.components[name][0] for name in design.components if SPARE_NAME.match(name)}
             if masters - set(leakage):
                 leakage.update(read_leakage(arguments.liberty, sorted(masters - set(leakage))))
             level = judge(design, reference, *library, leakage)
+            for name, master, _, x, y, orient in places:
+                clock, chain, position = level.flops.get(name, ("", None, None))
+                spares.append((design.name, name, master, f"{x / design.units:g}", f"{y / design.units:g}", orient,
+                               level.states.get(name, "-"), clock, "" if chain is None else chain,
+                               "" if position is None else position))
         except Fault as fault:
             level.fault = str(fault)
         print_level(level)
@@ -798,7 +1010,8 @@ def main():
         with arguments.list.open("w", newline="") as stream:
             stream.write(f"# Generated by flow/check_spares.py from {', '.join(str(path) for path in arguments.defs[0::2])}\n")
             writer = csv.writer(stream)
-            writer.writerow(["level", "name", "cell", "x_um", "y_um", "orientation"])
+            writer.writerow(["level", "name", "cell", "x_um", "y_um", "orientation", "state", "clock_net", "scan_chain",
+                             "scan_position"])
             writer.writerows(spares)
     passed = sum(level.passed for level in levels)
     print(f"spares: {passed} of {len(levels)} levels pass")

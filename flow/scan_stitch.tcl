@@ -53,14 +53,15 @@ if {[info exists ::env(SCAN_DOMAINS)] && $::env(SCAN_DOMAINS) ne ""} {
 
 # SCAN FLOPS
 # Only SDFH flops are stitched: the flops with an asynchronous clear are of other masters. The
-# spare flops stay off the chains: their clock, scan enable and scan input are tied low.
+# spare flops are stitched too: they are clocked from clk, on an ungated branch, and their D stays
+# tied low.
 set block [ord::get_db_block]
 set db [ord::get_db]
 foreach {clock first last} $domains {
     set flops($clock) {}
 }
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [clock_root $inst] root free gate
     if {![info exists flops($root)]} {
         error "scan stitch: [$inst getName] is clocked from '$root', which has no chains"

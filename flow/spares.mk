@@ -38,7 +38,10 @@ check-spares:
 # two thousand logic cells beside the case's two groups, so that case is the passing one with 2,000
 # inverters added when the checks run.
 SPARES_SELFTESTS = pass:PASS far:farther_than_20_um missing_kind:lacks moved:moved extra_pin:has_a_connection \
-	off_grid:off_the_site_grid overlap:overlaps low_share:under_1% missing:is_missing malformed:cannot_read
+	off_grid:off_the_site_grid overlap:overlaps low_share:under_1% missing:is_missing malformed:cannot_read \
+	flop_data:is_in_use:_its_D_is_on flop_output:is_in_use:_its_QN_reaches flop_clock:is_not_clocked \
+	flop_scan_enable:is_off_the_scan_enable flop_scan_input:off_the_scan_chains:_its_SI \
+	flop_open_output:its_QN_reaches_no_scan_input
 
 check-spares-checks:
 	@mkdir -p $(SPARES_LOGS)/selftest; \

@@ -4,10 +4,13 @@
 # are derived in the specification (Spare cells). Each group is two rows high:
 #   spare_gNNN_flop  SDFHx1, spare_gNNN_inv0, spare_gNNN_inv1, spare_gNNN_tie (TIELOx1), spare_gNNN_buf
 #   spare_gNNN_and2, spare_gNNN_ao32, spare_gNNN_ao221, spare_gNNN_xor2, spare_gNNN_oai22
-# Every input of a group, the flop's clock, scan enable and scan input too, joins the group's
-# tie-low net spare_gNNN_low; every output is left open. The gates and the net are kept from repair
-# (dont_touch); the flop is not, since a dont_touch flop stops the tree builder, and takes no part
-# in it: its clock pin is tied low.
+# Every input of a group joins the group's tie-low net spare_gNNN_low, and every output is left
+# open, but for the flop: its clock pin joins the level's clock port (clk), its scan enable scan_en,
+# its scan input the scan flops' tie-low net scan_tie_low, and its scan input and output are then
+# stitched into the chains with the level's other scan flops
+# (flow/scan_stitch.tcl). The flop is thus on the clock tree and shift-tested, and putting it to use
+# needs no clock route. The gates and the net are kept from repair (dont_touch); the flop is not,
+# since a dont_touch flop stops the tree builder.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -103,6 +106,26 @@ proc span_free {x y width} {
     return $orient
 }
 
+# CLOCK AND SCAN ENABLE
+# The nets of the clock and scan-enable ports, which the spare flops join.
+proc spare_port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "spares: $name has no port net in [[ord::get_db_block] getName]"
+    }
+    return [$bterm getNet]
+}
+set spare_clock [spare_port_net clk]
+set spare_scan_en [spare_port_net scan_en]
+# Until the chains are stitched, the scan inputs share the other scan flops' tie-low net.
+set spare_scan_input [$block findNet scan_tie_low]
+if {$spare_scan_input eq "NULL"} {
+    error "spares: no net scan_tie_low in $design"
+}
+# Placement keeps that net from repair; it takes the new loads and is kept so again.
+set spare_scan_input_kept [$spare_scan_input isDoNotTouch]
+$spare_scan_input setDoNotTouch 0
+
 # GRID
 set core [$block getCoreArea]
 set pitch [ord::microns_to_dbu $spare_pitch]
@@ -152,7 +175,14 @@ for {set gy [expr {[$core yMin] + $pitch / 2}]} {$gy < [$core yMax]} {incr gy $p
                 foreach iterm [$inst getITerms] {
                     set mterm [$iterm getMTerm]
                     if {[$mterm getSigType] in {POWER GROUND}} continue
-                    if {[$mterm getIoType] eq "INPUT" || [[$inst getMaster] getName] eq "TIELOx1_ASAP7_75t_L"} {
+                    set pin [$mterm getName]
+                    if {[string match *_flop [$inst getName]] && $pin eq "CLK"} {
+                        $iterm connect $spare_clock
+                    } elseif {[string match *_flop [$inst getName]] && $pin eq "SE"} {
+                        $iterm connect $spare_scan_en
+                    } elseif {[string match *_flop [$inst getName]] && $pin eq "SI"} {
+                        $iterm connect $spare_scan_input
+                    } elseif {[$mterm getIoType] eq "INPUT" || [[$inst getMaster] getName] eq "TIELOx1_ASAP7_75t_L"} {
                         $iterm connect $net
                     }
                 }
@@ -169,6 +199,8 @@ for {set gy [expr {[$core yMin] + $pitch / 2}]} {$gy < [$core yMax]} {incr gy $p
         }
     }
 }
+
+$spare_scan_input setDoNotTouch $spare_scan_input_kept
 
 # The grid points with no free place within reach lie on macros or outside the rows.
 global_connect
