@@ -90,10 +90,14 @@ eco-trial-patch:
 
 # PATCH CHECKS
 # Each patch of tests/cases/eco is checked alone against the response's final database, and only the
-# good one may pass. already_used follows good, which takes the spare first.
+# valid ones may pass. already_used follows good, and flop_used follows flop_good, which take the
+# spare first.
 ECO_CASES = good:valid not_spare:is_not_a_spare used_twice:is_used_twice already_used:is_already_in_use \
 	missing_spare:using_it_would_need_a_cell_added other_master:would_need_a_cell_resized \
-	missing_instance:connecting_it_would_need_a_cell_added place:would_add,_move,_resize_or_remove_a_cell
+	missing_instance:connecting_it_would_need_a_cell_added place:would_add,_move,_resize_or_remove_a_cell \
+	flop_good:valid flop_used:is_already_in_use:_its_QN_reaches flop_clock:stays_as_built \
+	flop_free_output:carries_the_scan_output_of flop_chain:links_the_scan_chain \
+	flop_idle:reaches_scan_inputs_only
 
 eco-patch-checks:
 	@test -f $(BUILD)/tlb_resp/6_final.odb || { echo "$@: $(BUILD)/tlb_resp/6_final.odb is missing"; exit 1; }
@@ -102,12 +106,15 @@ eco-patch-checks:
 	for entry in $(ECO_CASES); do \
 		case=$${entry%%:*}; expected=$$(echo $${entry#*:} | tr _ ' '); log=$(BUILD)/eco_checks/$$case.log; \
 		patches=tests/cases/eco/$$case.patch; \
-		if [ $$case = already_used ]; then patches="tests/cases/eco/good.patch $$patches"; fi; \
+		case $$case in \
+			already_used) patches="tests/cases/eco/good.patch $$patches";; \
+			flop_used) patches="tests/cases/eco/flop_good.patch $$patches";; \
+		esac; \
 		env ECO_START=$(BUILD)/tlb_resp/6_final.odb ECO_PATCHES="$$patches" ECO_CHECK_ONLY=1 ECO_LAYERS=$(ECO_LAYERS) \
 			$(PNR_RUN) flow/eco_patch.tcl > $$log 2>&1; status=$$?; \
-		if [ $$case = good ] && [ $$status -ne 0 ]; then \
+		if [ "$$expected" = valid ] && [ $$status -ne 0 ]; then \
 			echo "selftest $$case: failed, but must pass"; tail -3 $$log; failed=$$((failed + 1)); \
-		elif [ $$case != good ] && [ $$status -eq 0 ]; then \
+		elif [ "$$expected" != valid ] && [ $$status -eq 0 ]; then \
 			echo "selftest $$case: passed, but must fail"; failed=$$((failed + 1)); \
 		elif grep -q "^eco: .*$$expected" $$log; then \
 			echo "selftest $$case: exit $$status: $$(grep -m1 "^eco: .*$$expected" $$log)"; passed=$$((passed + 1)); \

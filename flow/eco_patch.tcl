@@ -44,6 +44,13 @@ proc spare_group {inst} {
     return $group
 }
 
+proc spare_kind {inst} {
+    if {[spare_group $inst] eq "" || ![regexp {^spare_g\d+_(\w+)$} [$inst getName] -> kind]} {
+        return ""
+    }
+    return $kind
+}
+
 proc signal_pins {inst} {
     set names {}
     foreach iterm [$inst getITerms] {
@@ -54,9 +61,146 @@ proc signal_pins {inst} {
     return $names
 }
 
-# A spare is free while every input is on its group's tie net and every output is open.
+# SPARE FLOPS
+# A spare flop is built on the clock tree and on a scan chain, with only its D tied. A patch uses
+# one by moving D off the tie net and adding loads to the net of its QN, and leaves its CLK, SE, SI
+# and QN pins, and the chain from its QN to the next scan input, as built.
+set flop_pins {CLK SE SI QN}
+
+# The pins on a net as the lines so far leave it, as {instance pin} pairs.
+proc net_pins {name} {
+    global block pins
+    set members {}
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {[pin_net $inst $pin] eq $name} {
+                lappend members [list [$inst getName] $pin]
+            }
+        }
+    }
+    dict for {key value} $pins {
+        if {$value eq $name && $key ni $members} {
+            lappend members $key
+        }
+    }
+    return $members
+}
+
+# A buffer's or an inverter's input pin, or "" for any other cell.
+proc passing_input {inst} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+        return ""
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { lappend inputs [[$iterm getMTerm] getName] }
+    }
+    expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}
+}
+
+proc output_pins {inst} {
+    set names {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { lappend names [[$iterm getMTerm] getName] }
+    }
+    return $names
+}
+
+proc is_scan_flop {inst} {
+    foreach pin {CLK SE SI} {
+        if {[$inst findITerm $pin] eq "NULL"} { return 0 }
+    }
+    return 1
+}
+
+proc is_scan_output {bterm} {
+    expr {[$bterm getIoType] eq "OUTPUT" && [regexp {^scan_out(\\?\[\d+\\?\])?$} [$bterm getName]]}
+}
+
+# What a spare flop's QN reaches through buffers and inverters, as the lines so far leave it: the
+# loads other than scan inputs, and the number of scan inputs.
+proc flop_reach {inst} {
+    global block
+    set others {}
+    set scan 0
+    set nets [list [pin_net $inst QN]]
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets name]
+        if {$name eq "" || [dict exists $seen $name]} continue
+        dict set seen $name 1
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            foreach bterm [$net getBTerms] {
+                if {[is_scan_output $bterm]} {
+                    incr scan
+                } elseif {[$bterm getIoType] ne "INPUT"} {
+                    lappend others "port [$bterm getName]"
+                }
+            }
+        }
+        foreach member [net_pins $name] {
+            lassign $member load_name pin
+            set load [$block findInst $load_name]
+            if {[[$load findITerm $pin] isOutputSignal]} continue
+            if {[passing_input $load] eq $pin} {
+                foreach output [output_pins $load] { lappend nets [pin_net $load $output] }
+            } elseif {$pin eq "SI" && [is_scan_flop $load]} {
+                incr scan
+            } else {
+                lappend others "$load_name $pin"
+            }
+        }
+    }
+    list $others $scan
+}
+
+# The spare flop whose QN drives the net, directly or through buffers and inverters, or "".
+proc chain_flop {name} {
+    global block
+    for {set depth 0} {$depth < 16 && $name ne ""} {incr depth} {
+        set driver ""
+        foreach member [net_pins $name] {
+            lassign $member inst_name pin
+            set inst [$block findInst $inst_name]
+            if {[[$inst findITerm $pin] isOutputSignal]} {
+                set driver $inst
+                set driver_pin $pin
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[spare_kind $driver] eq "flop" && $driver_pin eq "QN"} {
+            return [$driver getName]
+        }
+        set input [passing_input $driver]
+        if {$input eq ""} {
+            return ""
+        }
+        set name [pin_net $driver $input]
+    }
+    return ""
+}
+
+# A spare gate is free while every input is on its group's tie net and every output is open; a
+# spare flop while its QN reaches scan inputs alone and its D is on the tie net.
 proc spare_use {inst} {
     set group [spare_group $inst]
+    if {[spare_kind $inst] eq "flop"} {
+        set others [lindex [flop_reach $inst] 0]
+        if {[llength $others]} {
+            return "its QN reaches [lindex $others 0], not a scan input"
+        }
+        set net [pin_net $inst D]
+        if {$net ne "${group}_low"} {
+            return "its pin D is on [expr {$net eq "" ? "no net" : "net $net"}]"
+        }
+        return ""
+    }
     foreach pin [signal_pins $inst] {
         set net [pin_net $inst $pin]
         if {[[$inst findITerm $pin] isInputSignal] ? $net ne "${group}_low" : $net ne ""} {
@@ -72,6 +216,10 @@ proc instance_pin {where inst_name pin verb} {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
         fail "$where: no instance $inst_name: $verb it would need a cell added"
+    }
+    if {[spare_kind $inst] eq "flop" && $pin in $::flop_pins} {
+        fail "$where: $pin of spare flop $inst_name stays as built: a patch uses a spare flop through its D and\
+            the loads of its QN net only"
     }
     if {[spare_group $inst] ne "" && ![dict exists $used $inst_name] && [spare_use $inst] eq ""} {
         fail "$where: $inst_name is a free spare that no earlier 'use' line names"
@@ -143,6 +291,15 @@ foreach patch $patches {
                 if {$net eq ""} {
                     fail "$where: $pin of $name is on no net"
                 }
+                # The link from a spare flop's QN to the next scan input stays; loads that a patch
+                # added beside it may go again.
+                set flop [chain_flop $net]
+                set link [expr {[[$inst findITerm $pin] isOutputSignal] || [passing_input $inst] eq $pin
+                    || ($pin eq "SI" && [is_scan_flop $inst])}]
+                if {$flop ne "" && $link} {
+                    fail "$where: $pin of $name links the scan chain from spare flop $flop; a patch leaves the\
+                        chain as built"
+                }
                 dict set pins [list $name $pin] ""
                 lappend actions [list disconnect $name $pin $net]
             }
@@ -155,6 +312,11 @@ foreach patch $patches {
                 }
                 if {![dict exists $new_nets $net] && [[$block findNet $net] isSpecial]} {
                     fail "$where: $net is a supply net"
+                }
+                set flop [chain_flop $net]
+                if {$flop ne "" && ![dict exists $used $flop] && [spare_use [$block findInst $flop]] eq ""} {
+                    fail "$where: net $net carries the scan output of $flop, a free spare flop that no earlier\
+                        'use' line names"
                 }
                 # A used spare's input leaves the tie net when it is connected.
                 set old [pin_net $inst $pin]
@@ -236,6 +398,12 @@ dict for {key name} $pins {
     }
 }
 dict for {name where} $used {
+    if {[spare_kind [$block findInst $name]] eq "flop"} {
+        if {![llength [lindex [flop_reach [$block findInst $name]] 0]]} {
+            fail "$where: $name is used, but its QN reaches scan inputs only"
+        }
+        continue
+    }
     foreach pin [signal_pins [$block findInst $name]] {
         if {[[[$block findInst $name] findITerm $pin] isOutputSignal] && [pin_net [$block findInst $name] $pin] eq ""} {
             fail "$where: $name is used, but its output $pin drives nothing"
