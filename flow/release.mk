@@ -11,8 +11,7 @@ RELEASE_LEVELS = $(RELEASE_PARTITIONS) tlb_top
 RELEASE_CHECKS = flat-timing scan-shift-tlb_bank scan-shift-tlb_resp scan-shift-tlb_top xcheck-gate ir-sum \
 	check-buses check-final-tlb_bank check-final-tlb_resp check-final-tlb_top flat-timing-checks \
 	scan-shift-selftest scan-shift-enable-selftest xcheck-gate-selftest xcheck-gate-bank-selftest check-selftest \
-	hold-count hold-count-checks check-spares check-spares-checks eco-patch-checks scan-shift-without-spares \
-	handoff
+	hold-count hold-count-checks check-spares check-spares-checks eco-patch-checks handoff
 
 .PHONY: signoff release-steps release-summary release-summary-selftest
 

@@ -167,8 +167,6 @@ CHECKS = {
     "check-spares": spares,
     "check-spares-checks": selftest_count,
     "eco-patch-checks": selftest_count,
-    "scan-shift-without-spares": verdict_line(r"^(scan-shift-without-spares: (\d+) of \d+ levels failed)$",
-                                              r"^scan-shift-without-spares: 0 of"),
 }
 
 

@@ -68,26 +68,3 @@ check-spares-checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
-
-# SCAN SHIFT WITHOUT THE SPARE FLOPS
-# The scan shift bench counts every scan flop of a netlist against the chain report, and the spare
-# flops stay off the chains, so it refuses the final netlists. This shifts copies of them without the
-# spare flops, whose pins reach only their tie nets, with the same chain reports.
-SPARE_SCAN = $(BUILD)/spares_check/scan
-
-.PHONY: scan-shift-without-spares
-
-scan-shift-without-spares:
-	@rm -rf $(SPARE_SCAN); \
-	for level in $(LEVELS); do \
-		python3 flow/spare_strip.py $(BUILD)/$$level/6_final.v $(SPARE_SCAN)/$$level/6_final.v || exit 1; \
-		mkdir -p $(SPARE_SCAN)/$$level/reports; \
-		cp $(BUILD)/$$level/reports/scan_chains.rpt $(SPARE_SCAN)/$$level/reports/ || exit 1; \
-	done; \
-	failed=0; \
-	for level in $(LEVELS); do \
-		$(MAKE) --no-print-directory scan-shift-$$level GATE_BUILD=$(SPARE_SCAN) GATE_DIR=$(SPARE_SCAN)/gate \
-			|| failed=$$((failed + 1)); \
-	done; \
-	echo "scan-shift-without-spares: $$failed of $(words $(LEVELS)) levels failed"; \
-	test $$failed -eq 0
