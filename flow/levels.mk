@@ -8,7 +8,7 @@ FLAT_CORNERS = SS FF
 
 levels_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: flat-timing flat-timing-checks ir-sum ir-sum-checks hold-count hold-count-checks hold-census clock-whatif $(FLAT_LEVELS:%=flat-timing-%)
+.PHONY: flat-timing flat-timing-checks ir-sum ir-sum-checks hold-count hold-count-checks hold-census clock-whatif band-demand $(FLAT_LEVELS:%=flat-timing-%)
 
 # FLAT TIMING
 # One session for each mode and corner, with the partitions' netlists and parasitics under their
@@ -146,3 +146,22 @@ clock-whatif:
 			|| { tail -5 $(BUILD)/flat/tlb_top/clock_whatif_$$corner.log; exit 1; }; \
 		grep '^clock what-if' $(BUILD)/flat/tlb_top/clock_whatif_$$corner.log; \
 	done
+
+# NORTH BAND DEMAND
+# The top's tree database routed globally with overflow allowed, and the demand over the north band
+# above bank 0's west half counted by bus, kind and layer against each layer's supply
+# (flow/band_demand.tcl, flow/band_demand.py). BAND_STAGE names the database and BAND_SPOT the spot
+# (x1 y1 x2 y2, um); the report, its table and a map of the band's horizontal use go to
+# build/band/tlb_top.
+BAND_STAGE ?= 4_cts
+BAND_SPOT ?= 81 125.01 108 130.95
+band-demand:
+	@test -f $(BUILD)/tlb_top/$(BAND_STAGE).odb || { echo "$@: $(BUILD)/tlb_top/$(BAND_STAGE).odb is missing"; exit 1; }; \
+	mkdir -p $(BUILD)/band/tlb_top; \
+	env $(call level_env,tlb_top) LAYER_ADJUSTMENTS="$(tlb_top.LAYER_ADJUSTMENTS)" \
+		BAND_DB=$(BUILD)/tlb_top/$(BAND_STAGE).odb BAND_OUT=$(BUILD)/band/tlb_top \
+		$(PNR_RUN) flow/band_demand.tcl > $(BUILD)/band/tlb_top/route.log 2>&1 \
+		|| { tail -5 $(BUILD)/band/tlb_top/route.log; exit 1; }; \
+	python3 flow/band_demand.py $(BUILD)/band/tlb_top $(foreach lef,$(tlb_top.EXTRA_LEFS),--lef $(lef)) \
+		--adjustments "$(tlb_top.LAYER_ADJUSTMENTS)" --spot "$(BAND_SPOT)" --png $(BUILD)/band/tlb_top/band.png \
+		--rst $(BUILD)/band/tlb_top/band.rst
