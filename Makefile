@@ -36,7 +36,7 @@ endef
 # Each level's settings reach the scripts as environment variables.
 SETTINGS = RTL_FILES BLACKBOXES DIE_AREA MACRO_SPAN MACRO_HALO PIN_BANDS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
 	PLACE_DENSITY PLACE_BLOCKAGES SPARE_PITCH SPARE_CLEARANCE HOLD_MARGIN SIGNAL_WIRE_LAYER EXTRA_LEFS EXTRA_LIBS \
-	FRONT_END_WIDTH CHANNEL_WIDTH EAST_STRIP
+	FRONT_END_WIDTH FRONT_END_FENCE STATION_BAND CHANNEL_WIDTH EAST_STRIP
 level_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	$(foreach name,$(SETTINGS),$(name)="$($(1).$(name))")
 
@@ -68,7 +68,8 @@ floorplan-$(1): synth-$(1) $$($(1).PARTITIONS:%=abstract-%)
 place-$(1): floorplan-$(1)
 	$$(call stage,$(1),place,$(BUILD)/$(1)/2_floorplan.odb $$(PLACE_SCRIPTS) $$(wildcard flow/place_$(1).tcl) \
 		constraints/$(1).sdc $$($(1).EXTRA_LIBS),\
-		env $$(call level_env,$(1)) $$(PNR_RUN) flow/place.tcl)
+		env $$(call level_env,$(1)) $$(if $$($(1).PLACE_ROUTABILITY),PLACE_ROUTABILITY=$$($(1).PLACE_ROUTABILITY) \
+		LAYER_ADJUSTMENTS="$$($(1).LAYER_ADJUSTMENTS)") $$(PNR_RUN) flow/place.tcl)
 
 # SCAN, CLOCK TREE AND ROUTING
 scan-$(1): place-$(1)

@@ -200,13 +200,14 @@ The issue register M4 drives the four lookup ports. Each port carries the valid 
 marker, the 36-bit page number and the ASID (45 bits). The marker and the ASID are one net to all
 four banks. Port 0's register sits on the east side of the front end and its bus only crosses
 channel 0. For ports 1 to 3 the register may sit anywhere on the way to bank k: in the front end,
-in the north band or in a channel from 1 to k. Placement puts 14, 11 and 20 of the 45 registers of
-ports 1 to 3 in the front end and the rest in the north band above banks 0 to k-1 or in the
-channels (run r7), because there
-the wire after the register, which the bank's 550 ps input budget limits, is shortest, and the
-wire before it has the whole cycle of the front end's M3 stage. Held in the front end (run r7),
-the 135 registers' buses had to turn over bank 0, where the M8 rows' via stacks leave one to five
-M6 tracks a gcell, and global routing overflowed by 23 tracks there. The cycles are unchanged:
+in the north band or in a channel from 1 to k. Left free, placement put 14, 11 and 20 of the 45
+registers of ports 1 to 3 in the front end and the rest in the north band above banks 0 to k-1 or in
+the channels (run r7), and with them the front end's other flops and their repeaters, which filled
+the north band above bank 0 (run r11). Since run r12 the front end is fenced during global placement
+(the specification, Floorplan), so all 135 registers stand in the front end and their buses turn
+over bank 0 in its upper band. In run r7 that turn overflowed by 23 tracks, where the M8 rows' via
+stacks leave one to five M6 tracks a gcell; it shared the upper band then with a fifth of the
+side-band, which now crosses in the middle band (below). The cycles are unchanged:
 M3 to M4 and M4 to B1 (edges 5 to 6) take one cycle each. Port k then runs over banks 0 to k-1 in
 the upper band or the north band and drops to the pins of bank k in channel k. Each bank's B3
 register returns 49 bits (valid, marker, hit, parity error, 37 data bits, way and set) in the same
@@ -220,8 +221,8 @@ served (24 bits a lane), and for the pass the valid, last and write bits, the ta
 (16 bits), 784 bits in all. It is formed at M4 and must meet the bank results at R1, four edges
 later, so three stations stand in channels 1 to 3. Each station is a full register of 784 flops, a
 valid flop with a synchronous reset and 783 payload flops behind a clock gate that opens with the
-incoming valid bit. The stations are fenced into their channels, and every unregistered span covers
-one bank.
+incoming valid bit. The stations are fenced into the middle band of their channels, and every
+unregistered span covers one bank.
 
 ================ ===== ============ =========================
 Register         Edge  Place        Span before it
@@ -233,8 +234,11 @@ M4               5     front end
 R1               9     response     bank 3 and channel 4
 ================ ===== ============ =========================
 
-Like the lookup registers, 41 of the 784 M4 registers of the side-band sit in the north band above
-channel 0 and bank 0, nearer to station 1 (run r7).
+The 783 M4 registers that feed station 1 are fenced into the front end's middle band (y 17.7 to
+107.3 um) during global placement. Placed freely in the fenced front end, they crowded to its south
+and north ends, and at bank 0's west edge 165 side-band nets crossed the bank's lower band on M6
+beside 40 of the configuration bus, against 239 free tracks, so that single gcell edges there
+overflowed in four of fifteen builds (run r12).
 
 The side-band enters the response in the middle band, between the result pins above and the fill
 and configuration pins below.

@@ -384,14 +384,27 @@ has a buffer of its own, also where a partition drives it. Channels are 8.1 um w
 on the M5 track grid (48 nm), so that its north pins on M5 lie on the top's tracks; the channels come
 to 8.09 and 8.12 um. A north band of 5.9 um carries the clock spine, resets, scan and APB, whose pins
 take the whole north edge. The top places cells only in the front end, the north band and the
-channels, and keeps two rows (0.54 um) clear around each partition. During global placement the
-north band from channel 0 to the middle of bank 0 may be at most 30% full: the front end's flops and
-repeaters spilled into it, and global routing overflowed there by one to ten tracks (run r11).
+channels, and keeps two rows (0.54 um) clear around each partition.
 
-Each station's flops, and the inverters that feed them alone, are fenced into their channel for
-global placement. After it, each cell that feeds only a station flop or a partition pin is moved onto
-that flop or beside that pin, and the fences are removed, so that repair and the clock tree can place
-their cells next to the stations.
+Fences hold the top's cells during global placement:
+
+- the front end's registers and the logic that computes their next state, west of channel 0 from
+  the south edge to the north. Left free, global placement spread some 700 of the front end's
+  flops east along the north band with their repeaters, and global routing over bank 0's west half
+  overflowed by one to twelve tracks in fifteen of sixteen builds (run r11). A blockage that held
+  the band to 30% ended the overflow but pushed the far ends of three buses out of the band; it was
+  removed in run r12;
+- within the front end, the registers that feed side-band station 1, in the banks' middle band (y
+  17.7 to 107.3 um), and each station's flops, with the inverters that feed them alone, in the
+  middle band of their channel, so that the side-band crosses the banks in the middle band, where
+  it ends at the response, and leaves the lower and upper bands to the configuration and lookup
+  buses (run r12);
+- the main reset's synchronizer, in the north band within 12 um of the ``rst_n`` port.
+
+Global placement also routes as it goes and swells the cells where the routes would overflow. After
+it, each cell that feeds only a station flop or a partition pin is moved onto that flop or beside
+that pin, and the fences are removed, so that repair and the clock tree can place their cells next
+to the stations.
 
 - Bank, 48.2 x 125.0 um (1:2.6): the tag column (``WAYS`` macros) along the west edge and the data
   column along the east edge, pins facing the centre, where the hash, the valid and ASID arrays, the

@@ -28,6 +28,10 @@ pdngen
 # PINS
 source flow/pin_plan.tcl
 source $build/pins.tcl
+# Fences that follow the ports' places, where the level's macro script defines them.
+if {[info procs fences_after_pins] ne ""} {
+    fences_after_pins
+}
 
 write_db $build/2_floorplan.odb
 write_def $build/2_floorplan.def

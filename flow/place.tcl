@@ -34,7 +34,18 @@ foreach {x1 y1 x2 y2 density} [expr {[info exists ::env(PLACE_BLOCKAGES)] ? $::e
     lappend blockages $blockage
 }
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# PLACE_ROUTABILITY=1 has global placement route as it goes, with the global router's layers and
+# adjustments, and swell the cells where the routes would overflow.
+set routability {}
+if {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY)} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+    foreach {layer adjustment} [expr {[info exists ::env(LAYER_ADJUSTMENTS)] ? $::env(LAYER_ADJUSTMENTS) : ""}] {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set routability -routability_driven
+}
+global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY)
 foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
 }

@@ -12,6 +12,13 @@ tlb_top.PARTITIONS = tlb_bank tlb_resp
 tlb_top.DIE_AREA = 0 0 356.022 130.95
 tlb_top.EAST_STRIP = 4.32
 tlb_top.FRONT_END_WIDTH = 73.818
+# The front end's registers and their next-state logic are fenced west of channel 0 during global
+# placement, the registers that feed side-band station 1 within it in the middle band (the
+# specification's Floorplan; flow/macros_tlb_top.tcl; run r12).
+tlb_top.FRONT_END_FENCE = 1
+# The stations' fences take the banks' middle band, where the lane side-band ends at the response
+# (the bus plan; flow/macros_tlb_top.tcl, run r12).
+tlb_top.STATION_BAND = 17.705 107.305
 tlb_top.CHANNEL_WIDTH = 8.10
 tlb_top.MACRO_HALO = 0.54
 tlb_top.MIN_ROUTING_LAYER = M2
@@ -23,12 +30,9 @@ tlb_top.EXTRA_LIBS = $(BUILD)/tlb_bank/tlb_bank_SS.lib $(BUILD)/tlb_resp/tlb_res
 # The top's long buses run over the banks on M6 and M7, so its wires are estimated as M6.
 tlb_top.PLACE_DENSITY = 0.55
 tlb_top.SIGNAL_WIRE_LAYER = M6
-# Global placement filled the north band with front-end flops and their repeaters, and global routing
-# overflowed there, above the banks, by one to ten tracks in fifteen of sixteen runs (run r11). The
-# band carries the clock spine, resets, scan, the APB and the front end's buses east: while the cells
-# are spread, it may be at most 30% full from channel 0 to the channel west of the response. Held to
-# that only above bank 0, the band overflowed further east once the bank's views changed.
-tlb_top.PLACE_BLOCKAGES = 74 125 300 130.95 30
+# With the front end fenced, single gcell edges inside it overflowed by a track on M4 or M7 in two of
+# nine builds; global placement routes as it goes and swells the cells there (run r12).
+tlb_top.PLACE_ROUTABILITY = 1
 
 # SCAN
 # The top's own chains: 0 to 7 on clk, 8 on pclk. Chains 9 to 19 run through the partitions.
