@@ -43,6 +43,54 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SPARE FLOPS
+# The spare flops join the tree once it is built, each on the nearest leaf of an ungated branch of
+# its clock, so that the tree is built as without them. As sinks of the tree builder, the 40 spare
+# flops of the response, spread over it on the spares' grid, changed its leaves from about 28
+# registers to about 15: 286 tree buffers against 210 (run r12). A spare flop farther than
+# SPARE_LEAF_REACH (um) from every register on an ungated branch of its clock stays a sink of the
+# tree builder, which gives it a leaf: joined to a far leaf, the top's spare flops were clocked up
+# to 70 ps after the registers (run r12).
+set spare_reach [expr {[info exists ::env(SPARE_LEAF_REACH)] && $::env(SPARE_LEAF_REACH) ne "" ?
+    [ord::microns_to_dbu $::env(SPARE_LEAF_REACH)] : -1}]
+set ungated {}
+if {$spare_reach >= 0} {
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_g[0-9]+_flop$} [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![llength [[$iterm getNet] getBTerms]]} continue
+        lappend ungated [list [[$iterm getNet] getName] {*}[$inst getLocation]]
+    }
+}
+set spare_pins {}
+set spare_sinks 0
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_g[0-9]+_flop$} [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set root [[$iterm getNet] getName]
+    if {$spare_reach >= 0} {
+        lassign [$inst getLocation] x y
+        set near 0
+        foreach flop $ungated {
+            lassign $flop net fx fy
+            if {$net eq $root && abs($fx - $x) + abs($fy - $y) <= $spare_reach} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            incr spare_sinks
+            continue
+        }
+    }
+    lappend spare_pins [list $iterm $root]
+    $iterm disconnect
+}
+if {$spare_reach >= 0} {
+    puts "clock tree: $spare_sinks spare flops farther than $::env(SPARE_LEAF_REACH) um from an ungated register stay sinks"
+}
+
 # CLOCK TREE
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 if {[info exists ::env(CTS_BUFFERS)] && $::env(CTS_BUFFERS) ne ""} {
@@ -116,6 +164,28 @@ foreach pin $sram_pins {
     puts "clock tree: [[$iterm getInst] getName] beside [$leaf_driver getName],\
         [format %.1f [ord::dbu_to_microns $distance]] um away"
 }
+foreach pin $spare_pins {
+    lassign $pin iterm root
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach leaf $leaves {
+        lassign $leaf net driver leaf_root inversions
+        if {$leaf_root ne $root || $inversions % 2} continue
+        lassign [$driver getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $net $distance $driver]
+        }
+    }
+    if {$best eq ""} {
+        error "clock tree: no ungated leaf of $root for [[$iterm getInst] getName]"
+    }
+    $iterm connect [lindex $best 0]
+}
+if {[llength $spare_pins]} {
+    puts "clock tree: [llength $spare_pins] spare flops on the nearest ungated leaves"
+}
+
 # CLOCK DELAYS
 # CLOCK_DELAYS pairs a clock pin with a delay cell put in front of it, so that the registers behind
 # it are clocked a little later than the tree balances them.
@@ -137,6 +207,14 @@ set ::clock_tree_built 1
 source constraints/$design.sdc
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $build/reports/cts_latency.rpt
+
+# TREE REPAIR
+# CTS_TREE_REPAIR=1 evens out the built tree against the data paths' worst slack, with the port
+# budgets in place.
+if {[info exists ::env(CTS_TREE_REPAIR)] && $::env(CTS_TREE_REPAIR)} {
+    repair_clock_tree
+    report_clock_latency -include_internal_latency > $build/reports/cts_latency_repaired.rpt
+}
 
 # REPAIR
 # Hold is repaired at FF with the level's margin over the 8 ps uncertainty.

@@ -27,7 +27,11 @@ tlb_bank.HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 # With the spares in place the routed bank met setup by 16.6 ps at sign-off (+23.4 in release 1.1), on
 # configuration inputs to the valid array. The ECO round repairs it towards 20 ps in the flow's own
 # extraction, which reads about as sign-off does here (16.5 against 16.6 ps, run r11).
-tlb_bank.ECO_SETUP_TARGET = 20
+# In flat timing the bank's worst path runs from an SRAM's read data to res_set[3], clocked through
+# the result gate: +26.3 ps in sign-off's extraction against the flat target of +34.0 (run r12), where
+# the bank alone met +21.7 on its port budgets. Aimed at 36 ps, the round takes that path to 30.3 ps
+# in the flow's extraction (21.4 at 20 ps) for 0.2 um2; at 40 and 45 ps it comes out the same.
+tlb_bank.ECO_SETUP_TARGET = 36
 
 # VIEWS
 # The abstract's supply pins are cut at the top's M8 rows, where the bank's own IR run is fed (see

@@ -27,10 +27,14 @@ tlb_resp.LAYER_ADJUSTMENTS = M3 0.15 M5 0.15
 # The hold margin is derived in the specification.
 tlb_resp.HOLD_MARGIN = 2
 # Sign-off's reference register at FF lay 5.4 ps before the one that the flow's two-corner sessions
-# take, and 27 input paths missed hold by up to 2.9 ps (run r11); the repair counts the inputs from
-# 5 ps earlier (see the SDC). With 6 ps, or with a hold margin of 6, global routing overflowed by a
-# track; a hold margin of 5 took 1,162 hold cells, the guard 1,109.
-tlb_resp.PORT_HOLD_GUARD = 5
+# took, and 27 input paths missed hold by up to 2.9 ps (run r11), so the repair counted the inputs
+# from 5 ps earlier (see the SDC). With the spare flops clocked, the tree step's reference register
+# lies 9 ps earlier at FF than before (98.3 against 107.4 ps), and with the 5 ps guard the response
+# took 1,445 to 1,667 hold cells; without it 1,239, with sign-off's hold at -0.2 ps on one internal
+# path, which the ECO round's hold repair on the extracted routes mends (hold +1.6 ps, 1,244 cells;
+# run r12). A guard of 2 ps overflowed global routing by a track.
+tlb_resp.PORT_HOLD_GUARD = 0
+tlb_resp.ECO_HOLD_REPAIR = 1
 tlb_resp.HOLD_CELLS = $(tlb_bank.HOLD_CELLS)
 # The repair on the global routes keeps 20 ps of setup in hand, and the ECO round aims at 20 ps and
 # may spend ten times the area share for a share of the period. Repaired to 0 ps there, the response

@@ -45,16 +45,26 @@ tlb_top.SCAN_ORDER = gate
 # more from FF to SS than the rest: the levels' mean arrivals lay 15 ps apart at SS where they lay 8
 # ps apart at FF, and the top's clock gates up to 13 ps apart at SS (run r9).
 tlb_top.CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The tree is evened out against the data paths once built. Between the slot gates' branches the
+# tree left 12 ps at SS, and with the derates the slots' paths into the next slot came out of the
+# ECO round at +2 to +57 ps over eleven builds; evened out, the build that had come out at +11.0 ps
+# came out at +46.8 ps, with 3,213 hold cells against 3,045 (run r12).
+tlb_top.CTS_TREE_REPAIR = 1
+# The top's ungated registers are few and lie in the front end and the north band: spare flops
+# joined to the nearest ungated leaf after the tree were clocked up to 70 ps after the registers, and
+# as sinks of the tree builder they made the evened-out tree overflow global routing in the front end
+# (run r12). Spare flops farther than 10 um from an ungated register stay sinks.
+tlb_top.SPARE_LEAF_REACH = 10
 # The tree builder balances the partitions' clock pins to within its skew target, not their
-# registers, and the ECO round sizes two of its leaf buffers on the routed tree. Each entry names the
-# pin, the levels above it, the cell and fanout that the tree must show there, and the new cell. The
-# response's registers are clocked about 49 ps sooner after its pin than the banks' after theirs
-# (run r10), so its own leaf gets a BUFx4 in place of a BUFx12, 7.8 ps later at SS. Banks 2 and 3
-# share a leaf behind BUFx12 buffers alone, where banks 0 and 1 have a BUFx8 on the way, so their
-# registers were clocked 11.5 ps before banks 0 and 1's at SS; their leaf gets a BUFx4 too, 11.9 ps
-# later at SS (make clock-whatif, run r11).
-tlb_top.CLOCK_RESIZES = u_resp/clk 1 BUFx12_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L \
-	u_bank2/clk 1 BUFx12_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L
+# registers, and the ECO round sizes tree buffers on the routed tree. Each entry names the pin, the
+# levels above it, the cell and fanout that the tree must show there, and the new cell. The banks'
+# registers are clocked about 189 ps after their pins at SS and 112 ps at FF, the response's 158 and
+# 95 ps after its pin (flat timing, run r12). The tree fed banks 0 and 1 through a BUFx8 leaf of
+# their own, 6.5 ps before banks 2 and 3 at SS and 8.5 ps at FF, so that their registers came up to
+# 9.9 ps before the response's at FF. That leaf gets a BUFx4: their pins 9.0 ps later at SS and
+# 3.8 ps at FF, and the levels' register means within 7.1 ps at SS and 7.2 ps at FF (make
+# clock-whatif, run r12).
+tlb_top.CLOCK_RESIZES = u_bank0/clk 1 BUFx8_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L
 # The hold margin is derived in the specification. The response is no longer clocked late: its
 # outputs now carry their own minimum budget, so their hold is met inside it.
 tlb_top.HOLD_MARGIN = 6
@@ -84,7 +94,11 @@ tlb_top.GRT_HOOK = tools/grt_top.tcl
 # had 40.5 ps; the ECO round took its setup back to 40 ps. With the spares in place the round's 40 ps
 # left the raw reset's forcing of miss_valid, through the response, at +37.2 ps in sign-off (release
 # 1.1: +50.7 ps at its worst path). Aimed at 50 ps it came to +46.2, at 55 ps to +52.3 (run r11).
-tlb_top.ECO_SETUP_TARGET = 55
+# With the tree evened out the round stops short of its aim, on the slots' paths, and the aim sets
+# how much area it spends on the way: at 45 ps it ended at 42.0 ps in the flow's extraction, +52.0
+# ps in sign-off, with 7,704.6 um2 of cells; at 55 ps at 46.6, +52.6 ps, 7,774 um2 (70 um2 more for
+# 0.6 ps); at 65 ps at 32.6 ps (run r12).
+tlb_top.ECO_SETUP_TARGET = 45
 
 # EARLY SIGN-OFF
 # The partitions have no views in sign-off's eyes yet, so the early check reads the netlist.
