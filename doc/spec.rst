@@ -320,7 +320,9 @@ The first and last flop of each partition chain sit on an ungated clock branch, 
 synchronizer's first stage. Chains are stitched by location after a first placement. At the top,
 chains 0 to 7 take the clk flops and chain 8 the pclk flops, the flops behind each clock gate follow
 one another, and chains 9 to 19 run through the partitions. Eight chains share the top's 11,000 clk
-flops, 1,377 or 1,378 each; with seven they held 1,576, over the 1,500.
+flops and 150 spare flops, 1,396 to 1,398 each; with seven they held 1,576, over the 1,500, before the
+spare flops joined. The bank's two chains hold 1,206 and 1,204 flops, the response's three 1,310
+each (run r12).
 
 Spare cells
 -----------
