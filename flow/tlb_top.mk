@@ -96,8 +96,8 @@ tlb_top.GRT_HOOK = tools/grt_top.tcl
 # 1.1: +50.7 ps at its worst path). Aimed at 50 ps it came to +46.2, at 55 ps to +52.3 (run r11).
 # With the tree evened out the round stops short of its aim, on the slots' paths, and the aim sets
 # how much area it spends on the way: at 45 ps it ended at 42.0 ps in the flow's extraction, +52.0
-# ps in sign-off, with 7,704.6 um2 of cells; at 55 ps at 46.6, +52.6 ps, 7,774 um2 (70 um2 more for
-# 0.6 ps); at 65 ps at 32.6 ps (run r12).
+# ps in sign-off, with 7,704.6 um2 of cells; at 55 ps at 46.6, +52.6 ps, with 69.5 um2 more in the
+# flow's count; at 65 ps at 32.6 ps (run r12).
 tlb_top.ECO_SETUP_TARGET = 45
 
 # EARLY SIGN-OFF

@@ -95,7 +95,7 @@ two builds of it with other partition views: bank     no overflow
 ECO aim 20 ps; response's port hold guard 5 ps
 ===================================================== ================ ==========================================
 
-``check-buses`` passes every row on the routed and on the placed top (96 of 96), and
+``check-buses`` passes every row on the routed and on the placed top (95 of 95), and
 ``check-selftest`` catches every bad case (17 passed, 0 failed), the far-end case among them.
 
 Spare flops on the clock trees and the scan chains
@@ -160,15 +160,16 @@ in the ECO round instead took it from +14.6 to +1.5 before the repair, which the
 
 The ECO round's aim on the last build's layout:
 
-========= ============================= ================ ================= ==========
-Aim (ps)  Flow's extraction after round Sign-off setup   Cell area (um2)   Hold cells
-========= ============================= ================ ================= ==========
-45        +42.0                         +52.0            7,704.6           3,297
-55        +46.6                         +52.6            7,774 (flow)      3,261
-65        +32.6                         not run          7,702 (flow)      3,297
-========= ============================= ================ ================= ==========
+========= ============================= ================ ======================== ==========
+Aim (ps)  Flow's extraction after round Sign-off setup   Cell area, flow/sign-off Hold cells
+========= ============================= ================ ======================== ==========
+45        +42.0                         +52.0            7,893.3 / 7,704.6 um2    3,297
+55        +46.6                         +52.6            7,962.8 / not run        3,261
+65        +32.6                         not run          7,891.1 / not run        3,297
+========= ============================= ================ ======================== ==========
 
-The aim is 45 ps. The bank's ECO round aims at 36 ps, which takes its SRAM read paths into
+The flow counts 188.8 um2 more than sign-off (taps among them). The aim is 45 ps: 55 ps spends
+69.5 um2 more for 0.6 ps. The bank's ECO round aims at 36 ps, which takes its SRAM read paths into
 ``res_set`` from +21.4 to +30.3 ps in the flow's extraction (flat timing had them at +26.3 ps
 against the flat target of +34.0) for 0.2 um2.
 
