@@ -555,11 +555,156 @@ the placed cell area without macros; utilization counts cells, taps and macros o
      - n/a
      - n/a
      - `rel12-release.rst`_
+   * - r12a
+     - 58497a8 + spare flops on the trees and chains
+     - every level
+     - front end fenced below the north band, no blockage: whole sign-off --only slack, flat timing
+     - +21.7 / +32.5 / +40.6
+     - 0
+     - +1.6 / +1.4 / +3.8
+     - none, no allowance
+     - n/a
+     - flat +26.3 ps; register means 14.9 ps apart at SS; band above bank 0: 36 repeaters (252 in r11)
+     - `r12-band-and-spare-flops.rst`_
+   * - r12b
+     - as r12a
+     - tlb_top
+     - n0: no fence (FRONT_END_FENCE=0): band count and global route
+     - n/a
+     - n/a
+     - n/a
+     - 1 track (front end, M8 row)
+     - n/a
+     - band above bank 0: 129 repeaters, 89 front-end flops
+     - `r12-band-and-spare-flops.rst`_
+   * - r12c
+     - as r12a + reset fence
+     - tlb_top
+     - tree leaves fixed at 16, 24, 32 registers; stations in the middle band; front end to the top edge
+     - n/a
+     - n/a
+     - n/a
+     - 1 to 4 tracks in 5 of 8 builds
+     - n/a
+     - tree 462 to 937 buffers
+     - `r12-band-and-spare-flops.rst`_
+   * - r12d
+     - as r12c + placement routing
+     - every level
+     - routability, bank ECO aims 36 to 45, response guards 0 to 5 ps (whole sign-off --only slack of four responses)
+     - +18.4 to +23.7 (response)
+     - 0
+     - -0.2 to +1.3 (response)
+     - 2 of 6 builds 1 track
+     - n/a
+     - response 1,238 to 1,667 hold cells
+     - `r12-band-and-spare-flops.rst`_
+   * - r12e
+     - as r12d + side-band registers in the middle band
+     - every level
+     - spare flops after the tree, tree evened out (whole sign-off --only slack, flat timing of one build)
+     - +20.6 / +21.0 / +54.8
+     - 0
+     - +1.5 / +0.6 / +4.6
+     - 2 of 14 builds 1 or 3 tracks (front end, M8 rows)
+     - n/a
+     - flat +44.0 ps; whole-design clock spread 83.8 ps at SS (far spare flops)
+     - `r12-band-and-spare-flops.rst`_
+   * - r12f
+     - 8065002 with ECO aim 55
+     - every level
+     - last build with the configuration fenced: whole sign-off of bank and response PASS; the top's with ECO aim 55 stopped for the release after 20 checks passed, lvs, power and ir among them (IR 1.30% and 1.63%)
+     - +20.6 / +23.7 / +52.6
+     - 0
+     - +1.5 / +1.6 / +4.4
+     - none, no allowance
+     - 0
+     - bank 2,136.4 um2, 61.815 mW; response 3,435.6 um2, 11.467 mW; top hold cells 3,261
+     - `r12-band-and-spare-flops.rst`_
+   * - r12g
+     - 8065002 with ECO aims 45, 65
+     - tlb_top
+     - ECO aims on the last build (sign-off --only slack, placement at 45)
+     - +52.0 (aim 45)
+     - 0
+     - +4.4
+     - none (same global route)
+     - n/a
+     - 7,704.6 um2 at 45; 3,297 hold cells
+     - `r12-band-and-spare-flops.rst`_
+   * - r12h
+     - 8065002 with other partition views
+     - tlb_top
+     - bank ECO aim 20; response port guard 5 ps
+     - n/a
+     - n/a
+     - n/a
+     - 1 track (front end, M8 row) with the bank at 20; none with the guard
+     - n/a
+     - global route only
+     - `r12-band-and-spare-flops.rst`_
+   * - r12i
+     - 0ba1e88 without the top's clock resize
+     - tlb_top
+     - nr: the release's layout with the resize entry left out (sign-off --only parasitics,slack, flat timing)
+     - +52.2
+     - 0
+     - +4.4
+     - none (the release's global route)
+     - n/a
+     - register means 6.6 ps apart at SS, 8.8 at FF; whole design 24.5 and 21.2 ps
+     - `r12-band-and-spare-flops.rst`_
+   * - t2
+     - 0ba1e88
+     - tlb_resp
+     - metal-only trial on release 1.3's response: make trial-tlb_resp, trial-signoff-tlb_resp
+     - +24.1
+     - 0
+     - +1.6
+     - n/a
+     - 0
+     - 32 gates from spares, 90 nets rerouted; SIGNOFF PASS 29, frozen 8 of 8
+     - `rel13-release.rst`_
+   * - rel13
+     - 0ba1e88
+     - tlb_bank
+     - release 1.3: make signoff and --release PASS (28 and 29 checks); the project's own checks 25 of 26 (see the record)
+     - +20.6
+     - 0
+     - +1.5
+     - none, no allowance
+     - 0
+     - 14,105 routed, 2,136
+     - `rel13-release.rst`_
+   * - rel13
+     - 0ba1e88
+     - tlb_resp
+     - release 1.3: make signoff and --release PASS (27 and 28 checks); 1,244 hold cells
+     - +23.7
+     - 0
+     - +1.6
+     - none, no allowance
+     - 0
+     - 24,778 routed, 3,436
+     - `rel13-release.rst`_
+   * - rel13
+     - 0ba1e88
+     - tlb_top
+     - release 1.3: make signoff and --release PASS (29 and 30 checks)
+     - +52.0
+     - 0
+     - +4.4
+     - none, no allowance
+     - 0
+     - 45,973 routed, 7,705
+     - `rel13-release.rst`_
 
 .. _r4-partitions-signoff.rst: r4-partitions-signoff.rst
 .. _rel11-release.rst: rel11-release.rst
 .. _r11-spares.rst: r11-spares.rst
 .. _rel12-release.rst: rel12-release.rst
+.. _r12-band-and-spare-flops.rst: r12-band-and-spare-flops.rst
+.. _rel13-release.rst: rel13-release.rst
 .. _t1-resp-trial.rst: t1-resp-trial.rst
 .. _r10-clock-branches.rst: r10-clock-branches.rst
 .. _r7-closure.rst: r7-closure.rst

@@ -9,7 +9,7 @@ the shared L2 TLB through an 8-entry miss queue, and fills are written into all 
 same cycle. It is built as four hardened lookup banks (`tlb_bank`), a hardened response partition
 (`tlb_resp`) and a top (`tlb_top`), with 64 SRAM macros.
 
-![tlb_top routed: front end, four banks and the response, west to east](doc/images/tlb_top_routed.png)
+![tlb_top routed (release 1.3): front end, four banks and the response, west to east](doc/images/tlb_top_routed.png)
 
 ## Status
 
@@ -17,46 +17,55 @@ same cycle. It is built as four hardened lookup banks (`tlb_bank`), a hardened r
 |---|---|---|
 | 1.0 | 416016c | signed off: every level SIGNOFF PASS in `make signoff` and `signoff run --release` from a clean clone (run rel1, [runs/rel1-release.rst](runs/rel1-release.rst)) |
 | 1.1 | bbd6f69 | signed off: every level SIGNOFF PASS in `make signoff` and `signoff run --release` from a clean clone (run rel11, [runs/rel11-release.rst](runs/rel11-release.rst)) |
-| 1.2 | 6402b69 | signed off: every level SIGNOFF PASS in `make signoff` and `signoff run --release` from a clean clone (run rel12, [runs/rel12-release.rst](runs/rel12-release.rst)); the project's own release checks: 17 of 27 pass, see Open |
+| 1.2 | 6402b69 | signed off: every level SIGNOFF PASS in `make signoff` and `signoff run --release` from a clean clone (run rel12, [runs/rel12-release.rst](runs/rel12-release.rst)); the project's own release checks: 17 of 27 pass |
+| 1.3 | 0ba1e88 | signed off: every level SIGNOFF PASS in `make signoff` and `signoff run --release` from a clean clone beside the checkout, the lock check run (run rel13, [runs/rel13-release.rst](runs/rel13-release.rst)); the project's own release checks: 25 of 26 pass (`hold-count` fails on the response, see Open) |
 
-Release 1.2 is commit 6402b69; releases 1.1 (bbd6f69) and 1.0 (416016c) stay buildable from their
-commits. Release 1.2 holds run r11 ([runs/r11-spares.rst](runs/r11-spares.rst)): groups of spare
-cells in every level (the specification's Spare cells), with a hold guard on the partitions' inputs,
-a bank kept clear of spares beside its SRAMs, the top's north band held to 30% full during global
-placement, two of the top's leaf buffers resized by entries that name the buffer they expect, and
-the top's ECO round aimed at 55 ps. The metal-only ECO flow (`make trial-tlb_resp`, see
-[doc/integration.rst](doc/integration.rst)) was rehearsed on release 1.2's response in trial t1
-([runs/t1-resp-trial.rst](runs/t1-resp-trial.rst)), which is not part of the release: 32 gates
-rebuilt from spares, 91 nets routed again, SIGNOFF PASS with its frozen check. The figures below are
-release 1.2's, from its `make signoff` and `signoff run --release` runs (run rel12, commit 6402b69),
+Release 1.3 is commit 0ba1e88; releases 1.2 (6402b69), 1.1 (bbd6f69) and 1.0 (416016c) stay
+buildable from their commits. Release 1.3 holds run r12
+([runs/r12-band-and-spare-flops.rst](runs/r12-band-and-spare-flops.rst)): the top's north band fixed
+at its cause, with fences for the front end, the registers that feed the lane side-band's first
+station, the stations, the main reset synchronizer and the configuration block, and global placement
+that routes as it goes, in place of release 1.2's band blockage; the spare flops on the clock trees
+and the scan chains, with D tied low; the top's clock tree evened out against the worst slack once
+built, one of its leaves resized, and its ECO round aimed at 45 ps; the bank's ECO round aimed at
+36 ps; the response's input hold repaired without a guard and mended in its ECO round. The
+metal-only trial (`make trial-tlb_resp`) ran again on release 1.3's response. The figures below are
+release 1.3's, from its `make signoff` and `signoff run --release` runs (run rel13, commit 0ba1e88),
 unless a row names another run. The RTL is the freeze of b87aed9
 ([runs/f1-rtl-freeze.rst](runs/f1-rtl-freeze.rst)) with one change: the top's scan ports grew to 20
 bits for an eighth clk chain.
 
-- Closed: releases 1.0, 1.1 and 1.2. For release 1.2: the whole sign-off of every level and the
-  release runs (SIGNOFF PASS); the spare targets on every level's final DEF (`make check-spares`);
-  the metal-only ECO flow and its trial on the response (SIGNOFF PASS, frozen 8 of 8); flat timing in
-  both modes at SS and FF; the four-state reset check; the IR sum; the clock targets (whole design
-  within 35 ps at SS and 25 ps at FF, the levels' register means within 10 ps); setup at SS of every
-  level and flat at least release 1.1's less 5 ps and release 1.0's; hold at FF of every level and
-  flat; hold cells at most 10% over release 1.1's (`make hold-count`); the bank's and the response's
-  cell area and power, less the spares, at most 1% over release 1.1's, and the top's power; SLVT; the
-  die area goals; no overflow allowance at any level.
-- Open: the scan shift bench (locked) counts the spare flops, which stay off the chains, as scan
-  flops that no chain holds and stops (`scan-shift-LEVEL` and two selftests), pending;
-  `make scan-shift-without-spares` stands in, and all 20 chains shift. `check-buses` finds the far
-  ends of three buses partly in channels 1, 3 and 4 (85 of the configuration bus's 256 in channel 4),
-  pushed out of the north band by the blockage that ended the top's global route overflow, and
-  `check-selftest` misses its far-end case since its good input is this top. The top's cell area less
-  its spares is 7,683.1 um2, 1.5% over release 1.1's against 1%: its new clock tree (721 buffers at
-  the tree step, 454 in a build without the band blockage) and the ECO round's 55 ps setup target. The release's floorplan checks
-  ran a script that counted the spare flops as scan flops off `scan_en`; the script of 32eb9f3 passes
-  on the release's layouts. Clock network power is not split this time (`make power-split` not run);
-  sign-off gives 1.40, 1.76 and 6.50 mW. The bank's hold at FF is +0.3 ps and its VSS drop 0.71%
-  against 0.75%. From release 1.1: the timing views leave out exceptions with `-through` or `-to`, and
-  shift mode timed with the kit's Liberty leaves out the registers behind clock gates. See
-  [runs/rel12-release.rst](runs/rel12-release.rst), [runs/r11-spares.rst](runs/r11-spares.rst) and
-  the integration notes' list of what was not checked.
+- Closed: releases 1.0 to 1.3. For release 1.3: the whole sign-off of every level and the release
+  runs (SIGNOFF PASS, the lock check run); the north band at its cause: global routing without
+  overflow or allowance at every level, the band above bank 0 holding 19 repeaters and no front-end
+  flop (252 and 135 in run r11's build), the blanket blockage removed; `check-buses` every row on the
+  routed and the placed top (95 of 95) and `check-selftest` every bad case, the far end's included;
+  the top's cell area less its spares 7,520.9 um2 (0.7% under release 1.1's), and the bank's and the
+  response's within 1%; the spare flops on the clock trees and the scan chains, with the locked scan
+  bench and its two selftests passing on the routed netlists and `make scan-shift-without-spares`
+  retired; `check-spares`, the patch checks and the hand-off's spare list for spare flops; the
+  metal-only trial on release 1.3's response (SIGNOFF PASS, frozen 8 of 8, equiv and rtl passing);
+  setup at SS of every level and flat, hold at FF; power of every level within 1% of release 1.1's,
+  the spares' clock power included, and the clock network's split (`make power-split`); the whole
+  design's clock arrival within 35 ps at SS and 25 ps at FF; the levels' register means within 10 ps
+  at FF; the bank's and the top's hold cells; the spare targets; the IR sum; the four-state reset
+  check; `check-final` at every level; SLVT; the die area goals.
+- Open: the response takes 1,244 hold cells against the 1,213 allowed (`make hold-count` fails, the
+  only step of `make signoff` that does; release 1.2: 1,109): with the spare flops clocked, the
+  register nearest the mean clock arrival, from which the input budgets count, lies 9 ps earlier at
+  FF than in release 1.2, and the hold repair pads the side-band's inputs more; five settings of
+  the response's port guard and hold margin were tried (run r12). The levels' register means lie
+  13.8 ps apart at SS against 10 (8.0 at FF): the ECO round's resize of banks 0 and 1's leaf, meant
+  to lift them at FF, lifted their registers 12.5 ps at SS where the what-if gave 9.0 ps at their
+  pins. The release's layout with that entry left out (run r12, build nr) puts the means 6.6 ps
+  apart at SS and 8.8 at FF, with setup +52.2 and hold +4.4 ps; dropping the entry is left for the
+  next release. The top's global route overflowed by a track in the front end, on an M8 row's via
+  stacks, in one of the two builds with other partition views (run r12, the bank's ECO aimed at
+  20 ps). From release 1.1: the timing views leave out exceptions
+  with `-through` or `-to`, and shift mode timed with the kit's Liberty leaves out the registers
+  behind clock gates. See [runs/rel13-release.rst](runs/rel13-release.rst),
+  [runs/r12-band-and-spare-flops.rst](runs/r12-band-and-spare-flops.rst) and the integration notes'
+  list of what was not checked.
 
 The project holds the RTL, the testbench, the constraints, the layout flow of the three levels to
 GDS, the project's own checks and the hand-off views (`make handoff`, see
@@ -65,28 +74,28 @@ GDS, the project's own checks and the hand-off views (`make handoff`, see
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | SIGNOFF PASS: whole runs bank 27 checks, response 26, top 28; release runs bank 28, response 27, top 29 (lock N/A in the clone; `signoff lock` passes in the checkout) | rel12, 6402b69 |
-| Main clock, routed, SS, extracted, both modes | 889 ps, WNS >= 0; at least release 1.1's less 5 ps and release 1.0's | bank +19.7 ps, response +32.0 ps, top +58.4 ps (sign-off; release 1.1: +23.4, +25.0, +50.7; release 1.0: +14.1, +16.8, +47.5) | rel12, 6402b69 |
-| Hold at FF, both modes | >= 0 | bank +0.3 ps, response +1.4 ps, top +2.7 ps (sign-off) | rel12, 6402b69 |
-| Flat timing across the levels, SS and FF, both modes | WNS >= 0; setup at least +34.0 ps | setup +36.7 ps, hold +1.0 ps (`make flat-timing`; release 1.1: +39.0, +1.0) | rel12, 6402b69 |
-| Hold cells | at most 10% over release 1.1's: 283, 1,213, 3,326 | bank 275, response 1,109, top 3,205 (`make hold-count`; release 1.1: 257, 1,103, 3,024) | rel12, 6402b69 |
-| Clock arrival across the levels | whole design within 35 ps at SS, 25 ps at FF; levels' means within 10 ps | 340.2 to 370.0 ps at SS (29.8 ps), 202.2 to 219.3 ps at FF (17.1 ps); register means 9.1 ps apart at SS, 5.5 ps at FF (13.8 and 7.5 with the banks' SRAMs as groups) | rel12, 6402b69 |
-| Cell area and power, less the spares | at most 1% over release 1.1's | bank 2,132.65 um2 (2,103.26 less spares), 61.76 mW; response 3,426.26 um2 (3,377.27), 11.372 mW; top 7,866.78 um2 (7,683.07, 1.5% over 7,571.1: missed), 296.50 mW (sign-off; spares' leakage at TT 0.0003, 0.0005, 0.0019 mW) | rel12, 6402b69 |
-| Spares | at least 1% of standard cells; every cell within 20 um of a complete group; groups legal, tied only, unchanged | bank 240 (1.70%), response 400 (1.62%), top 1,500 (3.16%); farthest cell 11.25, 11.62, 7.52 um; all PASS (`make check-spares`) | rel12, 6402b69 |
-| Metal-only trial on the response | SIGNOFF PASS with [frozen] | SIGNOFF PASS, frozen 8 of 8: 0 cells added, removed, resized or moved, 91 nets rerouted, V4 to M6 unchanged; setup +32.0, hold +1.4 ps | t1, d2adb7e |
-| SLVT share of cells, each level | <= 35% | bank 5.6%, response 12.6%, top 1.4% (`make check-final-LEVEL`) | rel12, 6402b69 (check of 32eb9f3) |
-| Cells | about 113,000 | 92,729 synthesized and 109,576 placed at RTL freeze; 128,467 routed with the trees, hold and port buffers and 2,860 spares (4 x 14,094 + 24,671 + 47,420) | f1; rel12 |
-| Outline | about 2.5:1, banks about 1:2.5; die area goals | 356.0 x 131.0 um (2.72:1, 46,621 um2 of 46,650), banks 48.2 x 125.0 um (6,021 of 6,025), response 5,589 of 5,595 | rel12 (as r7) |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | SIGNOFF PASS: whole runs bank 28 checks, response 27, top 29; release runs bank 29, response 28, top 30 (lock run and passed in each) | rel13, 0ba1e88 |
+| Main clock, routed, SS, extracted, both modes | 889 ps, WNS >= 0; at least bank +18.4, response +20.0, top +45.7 ps | bank +20.6 ps, response +23.7 ps, top +52.0 ps (sign-off; release 1.2: +19.7, +32.0, +58.4) | rel13, 0ba1e88 |
+| Hold at FF, both modes | >= 0 | bank +1.5 ps, response +1.6 ps, top +4.4 ps (sign-off) | rel13, 0ba1e88 |
+| Flat timing across the levels, SS and FF, both modes | WNS >= 0; setup at least +34.0 ps | setup +44.1 ps, hold +1.6 ps (`make flat-timing`; release 1.2: +36.7, +1.0) | rel13, 0ba1e88 |
+| Hold cells | at most 10% over release 1.1's: 283, 1,213, 3,326 | bank 280, response 1,244 (missed), top 3,297 (`make hold-count`; release 1.2: 275, 1,109, 3,205) | rel13, 0ba1e88 |
+| Clock arrival across the levels | whole design within 35 ps at SS, 25 ps at FF; levels' register means within 10 ps | 344.7 to 375.9 ps at SS (31.2 ps), 201.7 to 222.6 ps at FF (21.0 ps); register means 13.8 ps apart at SS (missed), 8.0 ps at FF (18.6 and 10.1 with the banks' SRAMs as groups) | rel13, 0ba1e88 |
+| Cell area and power | at most 1% over release 1.1's, less the spares: 2,139.7, 3,402.6, 7,646.8 um2; 62.44, 11.576, 298.94 mW | bank 2,136.4 um2 (2,107.0 less spares), 61.815 mW; response 3,435.6 um2 (3,386.6), 11.467 mW; top 7,704.6 um2 (7,520.9), 295.33 mW (sign-off); clock networks 1.42, 1.78 and 6.48 mW (`make power-split`) | rel13, 0ba1e88 |
+| Spares | at least 1% of standard cells; every cell within 20 um of a complete group; groups legal, tied, unused, unchanged | bank 240 (1.70%), response 400 (1.61%), top 1,500 (3.26%); farthest cell 11.47, 11.62, 7.52 um; 286 spare flops clocked, on chains, unused; all PASS (`make check-spares`) | rel13, 0ba1e88 |
+| Metal-only trial on the response | SIGNOFF PASS with [frozen] | SIGNOFF PASS on release 1.3's response, frozen 8 of 8, equiv 5 of 5, rtl 5 of 5: 0 cells added, removed, resized or moved, 90 nets rerouted; setup +24.1, hold +1.6 ps | t2, 0ba1e88 |
+| SLVT share of cells, each level | <= 35% | bank 6.3%, response 13.5%, top 6.0% (`make check-final-LEVEL`) | rel13, 0ba1e88 |
+| Cells | about 113,000 | 92,729 synthesized and 109,576 placed at RTL freeze; 127,171 routed with the trees, hold and port buffers and 2,860 spares (4 x 14,105 + 24,778 + 45,973) | f1; rel13, 0ba1e88 |
+| Outline | about 2.5:1, banks about 1:2.5; die area goals | 356.0 x 131.0 um (2.72:1, 46,621 um2 of 46,650), banks 48.2 x 125.0 um (6,021 of 6,025), response 5,589 of 5,595 | rel13 (as r7) |
 | Channels | <= 12 um | 8.09 to 8.12 um | r7; rel1 |
-| Throughput | 1 wave a cycle | 1.000 waves a cycle (workload run) | sign-off bench, rel11 |
-| Latency, every port and lane | <= 13, one value | 10 to 10 cycles; extra pass p at 10 + 5(p-1) | sign-off bench, rel11 |
-| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 100% and 100% at every level; 30 of 30 and 20 of 20 at every level | r7; rel11 (the RTL and bench are unchanged) |
-| Scan | chains of at most 1,500 flops, every chain shifts | 20 of 20 chains shift through copies of the routed netlists without the spare flops (`make scan-shift-without-spares`); the locked bench refuses the netlists themselves (pending); the top's clk chains hold 1,377 or 1,378 (r9) | rel12, 6402b69 |
-| Reset | no control output unknown | 10 of 10 control outputs known after reset and under a wave (routed, four-state) | rel12, 6402b69 |
-| Static IR drop | <= 3% per rail; partitions 0.75%, top 2.25% | bank 0.67% and 0.71%, response 0.16% and 0.15%, top 1.34% and 1.69%; sum 2.01% and 2.39% (VDD, VSS) | rel12, 6402b69 |
-| Router violations, LVS | none | 0 at every level; LVS clean (sign-off) | rel12, 6402b69 |
-| Global route overflow | none over the held-back room | none at any level, no allowance (the top's north band held to 30% during global placement) | r11, rel12 |
-| Bus plan | as planned | missed: `make check-buses` fails 3 of 95 rows, the far ends of lookup port 3, the lane side-band and the configuration bus partly in channels | rel12, 6402b69 |
+| Throughput | 1 wave a cycle | 1.000 waves a cycle (workload run) | sign-off bench, rel13 |
+| Latency, every port and lane | <= 13, one value | 10 to 10 cycles; extra pass p at 10 + 5(p-1) | sign-off bench, rel13 |
+| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 100% and 100% at every level; 30 of 30 and 20 of 20 at every level | r7; rel13 (the RTL and bench are unchanged) |
+| Scan | chains of at most 1,500 flops, every chain shifts | 20 of 20 chains shift in the locked bench on the routed netlists, spare flops included: bank 1,206 and 1,204, response 3 x 1,310, top 1,396 to 1,398 on clk and 78 on pclk | rel13, 0ba1e88 |
+| Reset | no control output unknown | 10 of 10 control outputs known after reset and under a wave (routed, four-state) | rel13, 0ba1e88 |
+| Static IR drop | <= 3% per rail; partitions 0.75%, top 2.25% | bank 0.67% and 0.71%, response 0.17% and 0.16%, top 1.30% and 1.61%; sum 1.97% and 2.32% (VDD, VSS) | rel13, 0ba1e88 |
+| Router violations, LVS | none | 0 at every level; LVS clean (sign-off) | rel13, 0ba1e88 |
+| Global route overflow | none over the held-back room | none at any level, no allowance, no blockage; with this release's settings and other partition views, none in one build and 1 track in the front end in another | rel13, 0ba1e88; r12 |
+| Bus plan | as planned | 95 of 95 rows of `make check-buses` on the routed and the placed top; `check-selftest` 17 of 17 | rel13, 0ba1e88 |
 
 The runs are recorded in [runs/](runs/README.rst), with excerpts of the sign-off reports.
 
@@ -140,10 +149,12 @@ The release flow, outside CI:
   [doc/integration.rst](doc/integration.rst)).
 - `make signoff SIGNOFF_JOBS=8`: every level rebuilt to GDS, the sign-off command whole on each, then
   the project's own checks, their selftests and the hand-off views, ending with a line for each and a
-  verdict (57 min and 17.7 GB at most in run rel12, from a clean clone).
-- `make check-spares`: the spare targets on every level's final DEF (`make check-spares-checks`, its
-  selftest); `make scan-shift-without-spares`: the scan shift on copies of the netlists without the
-  spare flops.
+  verdict (about 95 minutes beside other runs in run rel13, from a clean clone).
+- `make check-spares`: the spare targets on every level's final DEF, the spare flops' clock, scan
+  enable, chain and tie among them (`make check-spares-checks`, its selftest).
+- `make band-demand`: the count of a spot of the top's global route (by default the north band above
+  bank 0's west half; `BAND_SPOT="x1 y1 x2 y2"` for another): cells by kind and nets by bus and
+  layer against each layer's free tracks, with a picture of the band's horizontal use.
 - `make trial-tlb_resp`, `make trial-signoff-tlb_resp`, `make trial-flat-timing`: the metal-only trial
   on the response, its sign-off and flat timing with it (`make eco-patch-checks`: the patch checks on
   bad patches); see [doc/integration.rst](doc/integration.rst).
