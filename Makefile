@@ -111,6 +111,7 @@ eco-$(1): route-$(1)
 		env $$(call level_env,$(1)) $$(if $$($(1).HOLD_CELLS),HOLD_CELLS="$$($(1).HOLD_CELLS)") \
 		$$(if $$($(1).ECO_SETUP_TARGET),ECO_SETUP_TARGET=$$($(1).ECO_SETUP_TARGET)) \
 		$$(if $$($(1).ECO_HOLD_REPAIR),ECO_HOLD_REPAIR=$$($(1).ECO_HOLD_REPAIR)) \
+		$$(if $$($(1).ECO_HOLD_RECOVERY),ECO_HOLD_RECOVERY=$$($(1).ECO_HOLD_RECOVERY)) \
 		$$(if $$($(1).CLOCK_RESIZES),CLOCK_RESIZES="$$($(1).CLOCK_RESIZES)") \
 		$$(if $$($(1).PORT_HOLD_GUARD),PORT_HOLD_GUARD=$$($(1).PORT_HOLD_GUARD)) \
 		$$(if $$($(1).AREA_PER_PERIOD),AREA_PER_PERIOD=$$($(1).AREA_PER_PERIOD)) $$(PNR_RUN) flow/eco.tcl)

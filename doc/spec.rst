@@ -535,9 +535,16 @@ and 6 ps at the top. The margin covers what the repair does not see:
   the one that suits both corners, and in the response it lay 5.4 ps later at FF than the one that
   sign-off takes at FF alone, so 27 input paths missed hold by up to 2.9 ps (run r11); in the bank
   it lay 0.5 ps later, and one scan input missed by 0.5 ps. The partitions' hold repair therefore
-  counts their inputs' minimum delays from that much earlier, rounded up (``PORT_HOLD_GUARD``, 5 ps
-  in the response and 1 ps in the bank), with the 2 ps margin on top. Sign-off and the timing views keep the budgets
-  as written.
+  counts their inputs' minimum delays from that much earlier, rounded up (``PORT_HOLD_GUARD``, 1 ps
+  in the bank), with the 2 ps margin on top. Sign-off and the timing views keep the budgets as
+  written. With the spare flops clocked, the response's reference register in the flow lies earlier
+  than sign-off's instead, so its guard is 0 and its ECO round repairs hold again on the extracted
+  routes, in the flow's mode.
+- The response's hold buffers are placed on the tree's estimate, and the later stages change their
+  paths: in sign-off's FF extraction of release 1.3's response, their paths kept 6.1 to 57.9 ps
+  against the 2 ps margin, half of them over 16.6 ps (run r13). Its ECO round takes out each hold buffer whose path keeps the margin and
+  1 ps more without it, rereading the path after every removal, before it repairs hold again; a
+  buffer that joins a port keeps its place, since it is that port's buffer.
 - The spread of arrivals across levels is not in the margin. A partition's own paths see the same
   tree alone and in flat timing, so the spread reaches only paths across a partition's pins, which
   the minimum budgets cover.

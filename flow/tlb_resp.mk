@@ -35,6 +35,10 @@ tlb_resp.HOLD_MARGIN = 2
 # run r12). A guard of 2 ps overflowed global routing by a track.
 tlb_resp.PORT_HOLD_GUARD = 0
 tlb_resp.ECO_HOLD_REPAIR = 1
+# The ECO round then takes out the hold buffers whose paths keep the margin and 1 ps more without
+# them, ahead of its hold repair: 81 of 1,239 went and the repair put 5 back, 1,163 hold buffers
+# with sign-off's hold at +1.6 ps; with no extra ps, 1,132 and +1.5 ps (run r13).
+tlb_resp.ECO_HOLD_RECOVERY = 1
 tlb_resp.HOLD_CELLS = $(tlb_bank.HOLD_CELLS)
 # The repair on the global routes keeps 20 ps of setup in hand, and the ECO round aims at 20 ps and
 # may spend ten times the area share for a share of the period. Repaired to 0 ps there, the response
