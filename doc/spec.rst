@@ -301,12 +301,13 @@ hung on its register tree, each by a buffer of its own. The top's tree is built 
 and ``BUFx12_ASAP7_75t_L`` alone, so that its branches slow alike from FF to SS: with
 ``BUFx4_ASAP7_75t_L`` among them, the branches through it put the levels' mean arrivals 15 ps apart at
 SS where they lay 8 ps apart at FF.
-The tree builder balances the partitions' clock pins, not their registers, so the response's leaf
-buffer is sized on the routed tree, ahead of the last repair: a ``BUFx4_ASAP7_75t_L`` feeds its pin
-later by part of the difference between the bank's insertion delay and the response's (50 ps at SS).
-Each such resize names the pin, the number of tree levels above it, and the cell and fanout that the
-tree must show there. The tree's shape follows the placement, so a resize that finds another cell or
-fanout stops the ECO round instead of sizing another buffer. The levels' register means lie within
+The tree builder balances the partitions' clock pins, not their registers. The ECO round can size a
+tree buffer on the routed tree, ahead of the last repair, where the extracted routes show branches
+apart. Each such resize names the pin, the number of tree levels above it, and the cell and fanout that
+the tree must show there. The tree's shape follows the placement, so a resize that finds another cell or
+fanout stops the ECO round instead of sizing another buffer. The release sizes none: release 1.3's
+first build sized the leaf of banks 0 and 1, and its registers moved further than the pins, which took
+the levels' means 13.8 ps apart at SS. The levels' register means lie within
 10 ps of each other at SS and at FF.
 
 Scan

@@ -56,15 +56,15 @@ tlb_top.CTS_TREE_REPAIR = 1
 # (run r12). Spare flops farther than 10 um from an ungated register stay sinks.
 tlb_top.SPARE_LEAF_REACH = 10
 # The tree builder balances the partitions' clock pins to within its skew target, not their
-# registers, and the ECO round sizes tree buffers on the routed tree. Each entry names the pin, the
-# levels above it, the cell and fanout that the tree must show there, and the new cell. The banks'
-# registers are clocked about 189 ps after their pins at SS and 112 ps at FF, the response's 158 and
-# 95 ps after its pin (flat timing, run r12). The tree fed banks 0 and 1 through a BUFx8 leaf of
-# their own, 6.5 ps before banks 2 and 3 at SS and 8.5 ps at FF, so that their registers came up to
-# 9.9 ps before the response's at FF. That leaf gets a BUFx4: their pins 9.0 ps later at SS and
-# 3.8 ps at FF, and the levels' register means within 7.1 ps at SS and 7.2 ps at FF (make
-# clock-whatif, run r12).
-tlb_top.CLOCK_RESIZES = u_bank0/clk 1 BUFx8_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L
+# registers, and the ECO round can size tree buffers on the routed tree (CLOCK_RESIZES: each entry
+# names the pin, the levels above it, the cell and fanout that the tree must show there, and the new
+# cell). The banks' registers are clocked about 189 ps after their pins at SS and 112 ps at FF, the
+# response's 158 and 95 ps after its pin (flat timing, run r12). Release 1.3's first build gave banks
+# 0 and 1's BUFx8 leaf a BUFx4, which `make clock-whatif` put 9.0 ps later at their pins at SS; their
+# registers came 12.5 ps later, and the levels' register means 13.8 ps apart at SS against the 10
+# allowed (run rel13). The same layout without it kept them within 6.6 ps at SS and 8.8 ps at FF,
+# with the same slack (build nr, run r12), so the top resizes none.
+tlb_top.CLOCK_RESIZES =
 # The hold margin is derived in the specification. The response is no longer clocked late: its
 # outputs now carry their own minimum budget, so their hold is met inside it.
 tlb_top.HOLD_MARGIN = 6
