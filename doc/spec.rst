@@ -581,8 +581,11 @@ about 1.5 mV along M5 between rows 10 um apart, against 0.9% between rows 20 um 
 
 The M8 rows are 0.544 um wide. Their via stacks down to a bank's M5 straps cross M6, which carries the
 buses over the banks, every 2.88 um; rows of 1.6 um took a third of M6 there, rows of 0.544 um a
-ninth. The response's M6 straps run parallel to the M8 rows, so the top lays M7 straps (0.288 um,
-2.88 um apart) over the response, which cross both.
+ninth. Outside the partitions, where the top's own cells lie, each stack has two rows of cuts
+rather than seven, and takes 2 of a gcell row's 9 M6 tracks rather than 8: with seven, single gcell
+edges in the front end overflowed by a track beside them (run r13). The response's M6 straps run
+parallel to the M8 rows, so the top lays M7 straps (0.288 um, 2.88 um apart) over the response,
+which cross both.
 
 Supply from the parent. The block is fed from the die's bumps through its M9 straps, and the
 parent must provide, as a requirement of this block:
