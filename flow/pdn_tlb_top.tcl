@@ -25,11 +25,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 # Each stack of the core grid has two rows of cuts, not the seven that fill the M8 row's width. With
 # seven, its M6 pads stood 0.53 um tall and took 8 of the 9 M6 tracks of a gcell row, once every
 # 2.88 um along each M8 row, and single gcell edges in the front end beside them overflowed by a
-# track on M6 in the top's global route in builds with other partitions' views: with seven rows in
-# the one build of run r13 and one of two in run r12, with four in one of three, with three in the
-# one build tried, with two in none of three (run r13). Two rows take 2 tracks. The top's drop rose
-# from 1.61% to 1.84% on VSS and fell from 1.30% to 1.02% on VDD (sign-off, run r13). The
-# partitions' stacks keep every row.
+# track in the top's global route: on M4, M6 or M7 in five of run r12's builds, and on M6 in the
+# first build of run r13 with seven rows. In run r13's builds with other partitions' views, four
+# rows overflowed in one of three, three in the one build tried, two in none of three. Two rows take
+# 2 tracks. The top's drop rose from 1.61% to 1.84% on VSS and fell from 1.30% to 1.02% on VDD
+# (sign-off, run r13). The partitions' stacks keep every row.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
