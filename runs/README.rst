@@ -698,7 +698,41 @@ the placed cell area without macros; utilization counts cells, taps and macros o
      - 0
      - 45,973 routed, 7,705
      - `rel13-release.rst`_
+   * - r13a
+     - 389cb64 + hold recovery
+     - tlb_resp
+     - ECO round's hold recovery at 3, 1 and 0 ps on release 1.3's routed response (sign-off --only parasitics,slack at 1 and 0)
+     - +24.5 / +24.6
+     - 0
+     - +1.6 / +1.5
+     - none (release 1.3's global route)
+     - n/a
+     - 1,163 and 1,132 hold cells (1,244 in release 1.3)
+     - `r13-hold-recovery-and-front-end.rst`_
+   * - r13b
+     - 8a0911c + grid variants
+     - tlb_top
+     - front end's M6 beside the M8 rows: stacks of 7, 4, 3 and 2 cut rows, placement aim 0.9, with three partition views each
+     - n/a
+     - n/a
+     - n/a
+     - 7 rows 1 of 1, 4 rows 1 of 3, 3 rows 1 of 1, aim 0.9 2 of 3, 2 rows 0 of 3 overflowed
+     - 0 (2 rows)
+     - top's hold cells 2,451 to 3,378 over the three views (2 rows)
+     - `r13-hold-recovery-and-front-end.rst`_
+   * - r13c
+     - b7fd015
+     - tlb_top
+     - sign-off --only ir of the build with two cut rows
+     - n/a
+     - n/a
+     - n/a
+     - none, no allowance
+     - n/a
+     - IR 1.02% VDD, 1.84% VSS
+     - `r13-hold-recovery-and-front-end.rst`_
 
+.. _r13-hold-recovery-and-front-end.rst: r13-hold-recovery-and-front-end.rst
 .. _r4-partitions-signoff.rst: r4-partitions-signoff.rst
 .. _rel11-release.rst: rel11-release.rst
 .. _r11-spares.rst: r11-spares.rst
