@@ -28,8 +28,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 # track in the top's global route: on M4, M6 or M7 in five of run r12's builds, and on M6 in the
 # first build of run r13 with seven rows. In run r13's builds with other partitions' views, four
 # rows overflowed in one of three, three in the one build tried, two in none of three. Two rows take
-# 2 tracks. The top's drop rose from 1.61% to 1.84% on VSS and fell from 1.30% to 1.02% on VDD
-# (sign-off, run r13). The partitions' stacks keep every row.
+# 2 tracks. The top's drop rose from 1.30% to 1.60% on VDD and from 1.61% to 1.84% on VSS
+# (sign-off, run rel131). The partitions' stacks keep every row.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
