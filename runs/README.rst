@@ -729,9 +729,65 @@ the placed cell area without macros; utilization counts cells, taps and macros o
      - n/a
      - none, no allowance
      - n/a
-     - IR 1.02% VDD, 1.84% VSS
+     - IR 1.02% VDD, 1.84% VSS (the release's whole run of the same layout: 1.60%, 1.84%)
      - `r13-hold-recovery-and-front-end.rst`_
+   * - r13d
+     - 90170bc with SPARE_LEAF_REACH 25
+     - tlb_top
+     - far spare flops: reach 25 um (flow's extraction only)
+     - +44.6 (flow)
+     - 0
+     - +5.9 (flow)
+     - none, no allowance
+     - n/a
+     - 93 spare flops stay sinks; two at 410.5 and 397.7 ps at SS
+     - `r13-hold-recovery-and-front-end.rst`_
+   * - rel131
+     - 90170bc
+     - tlb_bank
+     - release 1.3.1: make signoff and --release PASS (28 and 29 checks); the project's own checks 26 of 26
+     - +20.6
+     - 0
+     - +1.5
+     - none, no allowance
+     - 0
+     - 14,105 routed, 2,136
+     - `rel131-release.rst`_
+   * - rel131
+     - 90170bc
+     - tlb_resp
+     - release 1.3.1: make signoff and --release PASS (27 and 28 checks); 1,163 hold cells
+     - +24.5
+     - 0
+     - +1.6
+     - none, no allowance
+     - 0
+     - 24,697 routed, 3,430
+     - `rel131-release.rst`_
+   * - rel131
+     - 90170bc
+     - tlb_top
+     - release 1.3.1: make signoff and --release PASS (29 and 30 checks); clock spread 82.9 ps at SS (one spare flop), area less spares 1.0 um2 over
+     - +51.5
+     - 0
+     - +3.3
+     - none, no allowance
+     - 0
+     - 46,474 routed, 7,832
+     - `rel131-release.rst`_
+   * - t3
+     - 90170bc
+     - tlb_resp
+     - metal-only trial on release 1.3.1's response: make trial-tlb_resp, trial-signoff-tlb_resp
+     - +23.9
+     - 0
+     - +1.6
+     - n/a
+     - 0
+     - 32 gates from spares, 90 nets rerouted; SIGNOFF PASS 29, frozen 8 of 8
+     - `rel131-release.rst`_
 
+.. _rel131-release.rst: rel131-release.rst
 .. _r13-hold-recovery-and-front-end.rst: r13-hold-recovery-and-front-end.rst
 .. _r4-partitions-signoff.rst: r4-partitions-signoff.rst
 .. _rel11-release.rst: rel11-release.rst

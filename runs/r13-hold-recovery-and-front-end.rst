@@ -86,16 +86,16 @@ Each change was built three times with other partitions' views: the response of 
 at 1 ps), release 1.3's response, and the response with recovery at 0 ps. Global route is both of
 the stage's routes, no allowance:
 
-================================================ ======================= ======================
-Change                                           Builds that overflowed  Where
-================================================ ======================= ======================
-none (seven cut rows)                            1 of 1                  M6, y 12 um, second route
-stacks of three cut rows                         1 of 1                  y 27 um, first route
-stacks of four cut rows                          1 of 3                  y 97 um, first route
-seven rows, placement's routability aim at 0.9   2 of 3                  y 122, 52, 82 um
-of the capacity (``-routability_target_rc_metric``)
-stacks of two cut rows                           0 of 3
-================================================ ======================= ======================
+==================================================== ======================= =========================
+Change                                               Builds that overflowed  Where
+==================================================== ======================= =========================
+none (seven cut rows)                                1 of 1                  M6, y 12 um, second route
+stacks of three cut rows                             1 of 1                  y 27 um, first route
+stacks of four cut rows                              1 of 3                  y 97 um, first route
+seven rows, placement's routability aim at 0.9 of    2 of 3                  y 122, 52, 82 um
+the capacity (``-routability_target_rc_metric``)
+stacks of two cut rows                               0 of 3
+==================================================== ======================= =========================
 
 The core grid's M5 to M8 stacks (the top's own cells: front end, channels, north band and east strip)
 now have two rows of cuts (``add_pdn_connect -max_rows 2``); their M6 pads take 2 tracks. The
@@ -104,7 +104,8 @@ the flow's own final reports gave setup +43.3, +45.6 and +36.2 ps at SS and hold
 +5.8 ps at FF, with 2,451, 2,677 and 3,378 hold buffers at the top. The last of these is over the
 top's 3,326: the top's hold buffers spread this widely from one partition view to the next. Sign-off
 ``--only ir`` of the first build: the top's drop 1.02% on VDD (release 1.3: 1.30%) and 1.84% on VSS
-(1.61%), within its 2.25% share.
+(1.61%), within its 2.25% share. The release's whole run of the same layout (run rel131) reads
+1.60% on VDD and 1.84% on VSS; why the VDD figures differ was not traced.
 
 Timing views, one corner a session
 ----------------------------------
@@ -121,5 +122,9 @@ What was not done
   repaired.
 - The sign-off figures above are ``--only`` runs of single checks; the whole sign-off of this run's
   layouts is the release run (rel131).
+- A scratch build with ``SPARE_LEAF_REACH`` at 25 um, tried after the release run showed one spare
+  flop clocked 60 ps after every other register (run rel131), left 93 spare flops as sinks of the
+  tree builder and put two of them at 410.5 and 397.7 ps at SS in the flow's extraction, against
+  385.7 ps for the release layout's worst (the flow's extraction as well): no cure.
 - The scratch session scripts that timed the hold buffers were not kept in the project; the ECO
   round's log prints what the recovery did.

@@ -19,19 +19,19 @@ tlb_resp,bench_cycles,3870
 tlb_resp,bench_latency_max,10
 tlb_resp,bench_latency_min,10
 tlb_resp,bench_waves_per_cycle,1
-tlb_resp,cell_area_um2,3435.65
+tlb_resp,cell_area_um2,3429.9
 tlb_resp,core_area_um2,5589.45
 tlb_resp,die_area_um2,5589.45
 tlb_resp,excepted_endpoints,12
 tlb_resp,exceptions,4
-tlb_resp,hold_slack_ns,0.001623
+tlb_resp,hold_slack_ns,0.001624
 tlb_resp,max_delays_ns,0.889
 tlb_resp,period_ns,0.889
-tlb_resp,power_mw,11.4667
-tlb_resp,setup_slack_ns,0.023743
+tlb_resp,power_mw,11.4583
+tlb_resp,setup_slack_ns,0.024524
 tlb_resp,synth_cells,18530
 tlb_resp,timed_endpoints,18928
-tlb_resp,wire_length_um,192628
+tlb_resp,wire_length_um,192502
 tlb_resp_trial,bench_cycles,3870
 tlb_resp_trial,bench_latency_max,10
 tlb_resp_trial,bench_latency_min,10
@@ -53,17 +53,17 @@ tlb_top,bench_cycles,3870
 tlb_top,bench_latency_max,10
 tlb_top,bench_latency_min,10
 tlb_top,bench_waves_per_cycle,1
-tlb_top,cell_area_um2,7704.58
+tlb_top,cell_area_um2,7831.52
 tlb_top,core_area_um2,46621.1
 tlb_top,die_area_um2,46621.1
 tlb_top,excepted_endpoints,516
 tlb_top,exceptions,8
-tlb_top,hold_slack_ns,0.004445
+tlb_top,hold_slack_ns,0.003275
 tlb_top,latency_spread,0
 tlb_top,max_delays_ns,0.889
 tlb_top,period_ns,0.889
-tlb_top,power_mw,295.333
-tlb_top,setup_slack_ns,0.052028
+tlb_top,power_mw,295.788
+tlb_top,setup_slack_ns,0.051474
 tlb_top,synth_cells,25412
 tlb_top,timed_endpoints,51638
-tlb_top,wire_length_um,637740
+tlb_top,wire_length_um,643455
