@@ -227,17 +227,22 @@ module tlb_resp_fill
   assign install_ppn = {ppn_q[PPN_BITS-1:9], (ppn_q[8:0] & ~fill_mask) | (vpn_q[8:0] & fill_mask & ~install_mask)};
 
   // CANDIDATES
-  // The key is copied locally to keep the late key port out of the hash and age read. The copy
-  // lags a key write by one cycle, but that write also invalidates every entry at the next
-  // edge, which cancels any fill whose sets were formed with the old key.
+  // The key and the size enables are copied locally, one edge behind the configuration register,
+  // so that they change at the edge of the invalidate that comes with a write of them, as they do
+  // in the banks. The candidate ways and sets, read one edge after the fill is taken, then come
+  // from the same setting as the installed size, which is formed as it is taken. The copies also
+  // keep the late key port out of the hash and age read.
   logic [KEY_BITS-1:0] key_q;
+  logic [2:0]          size_en_q;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     key_q <= cfg_key;
+    size_en_q <= cfg_size_en;
+  end
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      cand[w] = way_size(w, vpn_q[10:9], cfg_size_en) == size_q;
+      cand[w] = way_size(w, vpn_q[10:9], size_en_q) == size_q;
       cand_set[w] = set_hash(w, hash_page, key_q);
     end
   end
