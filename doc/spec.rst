@@ -289,7 +289,9 @@ Clock gates are ``ICG`` cells behind ``tlb_clock_gate``, with their test enable 
 The layout flow times ``scan_en`` as a path of 11 clk cycles, so the tester must hold this protocol:
 ``scan_en`` changes only within its 0.4 ns input budget after a rising edge of clk, and no rising
 edge of clk or pclk follows that edge within 11 clk periods (9.78 ns). In functional operation it
-stays 0. The benches assert it (``tlb_scan_enable_check``).
+stays 0. The benches assert it (``tlb_scan_enable_check``). Sign-off holds ``scan_en`` in both modes,
+so every level's final netlist is also timed in the flow's own mode, at SS and FF with sign-off's
+parasitics, and must show no negative slack there, from ``scan_en`` or elsewhere.
 
 Clock trees. Each partition builds its own tree, and its timing views carry the insertion delay to its
 registers (about 200 ps at SS). The top's tree takes the partitions' clock pins as sinks with that

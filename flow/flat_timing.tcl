@@ -8,12 +8,15 @@ set root [file dirname $build]
 set out $root/flat/$design
 set stage ${mode}_$corner
 set test [expr {[info exists ::env(FLAT_SELFTEST)] ? $::env(FLAT_SELFTEST) : ""}] ;# a bad input of flat-timing-checks
+if {$test ne ""} {
+    set out $root/flat/selftest/$test
+}
 file mkdir $out
 
 if {$corner ni {SS FF}} {
     error "flat timing: CORNER must be SS or FF, not $corner"
 }
-if {$test ni {"" period no_spef no_clock}} {
+if {$test ni {"" period no_spef no_clock scan_en_held scan_en_late}} {
     error "flat timing: unknown FLAT_SELFTEST $test"
 }
 
@@ -112,6 +115,12 @@ set_propagated_clock [all_clocks]
 read_parasitics
 if {$test eq "no_clock"} {
     delete_clock [all_clocks]
+}
+if {$test eq "scan_en_held"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+if {$test eq "scan_en_late"} {
+    set_input_delay -max 10000 -clock clk [get_ports scan_en]
 }
 
 # OCV
@@ -239,6 +248,30 @@ foreach {side check} {max setup min hold} {
     }
     report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
         -digits 1 > $out/${stage}_$check.rpt
+}
+
+# SCAN ENABLE
+# Only the flow's own mode leaves scan_en free, so only there are its paths to the scan flops'
+# enables and the clock gates' test enables timed. Every such session must time them.
+if {$mode eq "flow"} {
+    foreach {side check} {max setup min hold} {
+        set ends [find_timing_paths -path_delay $side -from [get_ports scan_en] -group_path_count 1000000 \
+            -endpoint_path_count 1 -sort_by_slack]
+        if {![llength $ends]} {
+            error "flat timing: no $check path from the scan enable is timed"
+        }
+        set worst [get_property [lindex $ends 0] slack]
+        puts $report "\n$check from scan_en: WNS [ps $worst] ps over [llength $ends] endpoints"
+        foreach path_end [lrange $ends 0 4] {
+            puts $report [path_line $path_end]
+        }
+        append summary " scan_en $check [ps $worst] on [llength $ends]"
+        if {$worst < 0} {
+            lappend faults "scan enable $check slack [ps $worst] ps at [get_full_name [get_property [lindex $ends 0] endpoint]]"
+        }
+        report_checks -path_delay $side -from [get_ports scan_en] -group_path_count 3 -format full_clock_expanded \
+            -fields {slew capacitance fanout} -digits 1 > $out/${stage}_${check}_scan_en.rpt
+    }
 }
 
 # PATHS ACROSS BOUNDARIES

@@ -8,7 +8,7 @@ FLAT_CORNERS = SS FF
 
 levels_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: flat-timing flat-timing-checks ir-sum ir-sum-checks hold-count hold-count-checks hold-census clock-whatif band-demand $(FLAT_LEVELS:%=flat-timing-%)
+.PHONY: flat-timing flow-mode flat-timing-checks ir-sum ir-sum-checks hold-count hold-count-checks hold-census clock-whatif band-demand $(FLAT_LEVELS:%=flat-timing-%)
 
 # FLAT TIMING
 # One session for each mode and corner, with the partitions' netlists and parasitics under their
@@ -33,11 +33,25 @@ $(foreach level,$(FLAT_LEVELS),$(eval $(call flat_rules,$(level))))
 
 flat-timing: flat-timing-tlb_top
 
+# FLOW MODE
+# The flow's own mode, in which scan_en is free, on every level's final netlist with sign-off's
+# parasitics. Sign-off holds scan_en in both of its modes, so this is the only timing of its own
+# transitions on the routed design.
+flow-mode:
+	@failed=0; \
+	for level in $(FLAT_LEVELS); do \
+		$(MAKE) --no-print-directory flat-timing-$$level FLAT_MODES=flow || failed=$$((failed + 1)); \
+	done; \
+	echo "flow-mode: $$failed of $(words $(FLAT_LEVELS)) levels failed"; \
+	test $$failed -eq 0
+
 # Each bad input must make the script fail for its own reason: a clock tightened to 700 ps, a
 # partition's or the level's parasitics left out, the clocks deleted, which leaves no arrival to
-# report, and a build folder without the netlist. They run on the bank, which is routed and signed
-# off.
-FLAT_SELFTESTS = period:setup_slack no_spef:no_parasitics no_clock:has_a_clock_arrival missing:is_missing
+# report, a build folder without the netlist, and in the flow's own mode scan_en held, which leaves it
+# no path, and its input budget moved past its multicycle. They run on the bank, which is routed and
+# signed off.
+FLAT_SELFTESTS = period:setup_slack no_spef:no_parasitics no_clock:has_a_clock_arrival missing:is_missing \
+	scan_en_held:no_setup_path_from_the_scan_enable scan_en_late:scan_enable_setup_slack
 
 flat-timing-checks:
 	@mkdir -p $(BUILD)/flat/selftest/empty; \
@@ -45,9 +59,10 @@ flat-timing-checks:
 	for entry in $(FLAT_SELFTESTS); do \
 		test=$${entry%%:*}; expected=$$(echo $${entry#*:} | tr _ ' '); \
 		log=$(BUILD)/flat/selftest/$$test.log; \
-		build_dir=$(BUILD)/tlb_bank; selftest=$$test; \
+		build_dir=$(BUILD)/tlb_bank; selftest=$$test; mode=func; \
 		if [ $$test = missing ]; then build_dir=$(BUILD)/flat/selftest/empty; selftest=; fi; \
-		if env $(call level_env,tlb_bank) BUILD_DIR=$$build_dir SIGNOFF_MODE=func CORNER=SS FLAT_SELFTEST=$$selftest \
+		case $$test in scan_en_*) mode=flow;; esac; \
+		if env $(call level_env,tlb_bank) BUILD_DIR=$$build_dir SIGNOFF_MODE=$$mode CORNER=SS FLAT_SELFTEST=$$selftest \
 			$(PNR_RUN) flow/flat_timing.tcl > $$log 2>&1; then \
 			echo "selftest $$test: passed, but must fail"; failed=$$((failed + 1)); \
 		elif grep -q "$$expected" $$log; then \

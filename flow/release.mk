@@ -8,7 +8,7 @@
 RELEASE = $(BUILD)/release
 RELEASE_PARTITIONS = tlb_bank tlb_resp
 RELEASE_LEVELS = $(RELEASE_PARTITIONS) tlb_top
-RELEASE_CHECKS = flat-timing scan-shift-tlb_bank scan-shift-tlb_resp scan-shift-tlb_top xcheck-gate ir-sum \
+RELEASE_CHECKS = flat-timing flow-mode scan-shift-tlb_bank scan-shift-tlb_resp scan-shift-tlb_top xcheck-gate ir-sum \
 	check-buses check-final-tlb_bank check-final-tlb_resp check-final-tlb_top flat-timing-checks \
 	scan-shift-selftest scan-shift-enable-selftest xcheck-gate-selftest xcheck-gate-bank-selftest check-selftest \
 	hold-count hold-count-checks check-spares check-spares-checks eco-patch-checks handoff
@@ -49,7 +49,7 @@ RELEASE_SELFTEST = $(BUILD)/release_selftest
 release-summary-selftest:
 	@rm -rf $(RELEASE_SELFTEST); mkdir -p $(RELEASE_SELFTEST); \
 	passed=0; failed=0; \
-	for test in pass missing_report failing_report failing_step not_run unread_log stale_report; do \
+	for test in pass missing_report failing_report failing_step not_run unread_log stale_report missing_session; do \
 		case_dir=$(RELEASE_SELFTEST)/$$test; \
 		cp -r $(RELEASE_CASE) $$case_dir; \
 		case $$test in \
@@ -67,6 +67,8 @@ release-summary-selftest:
 			expected="^ir-sum +FAIL +no 'ir_sum:' verdict" ;; \
 		stale_report) touch -d 2000-01-01 $$case_dir/signoff/*/report.json; touch $$case_dir/release/started; \
 			expected='^signoff-tlb_top +FAIL +.*older than this release run' ;; \
+		missing_session) sed -i '/^flat tlb_resp flow FF:/d' $$case_dir/release/flow-mode.log; \
+			expected='^flow-mode +FAIL +no session line for tlb_resp FF' ;; \
 		esac; \
 		log=$(RELEASE_SELFTEST)/$$test.log; \
 		python3 flow/release_summary.py summary --release $$case_dir/release --signoff $$case_dir/signoff \

@@ -56,6 +56,23 @@ def flat_timing(text):
     return failed == 0, figure + (f"; {clocks}" if clocks else "")
 
 
+def flow_mode(text):
+    sessions = re.findall(r"^flat (\S+) flow (SS|FF): setup WNS (\S+) TNS \S+ hold WNS (\S+) TNS \S+ "
+                          r"scan_en setup (\S+) on \d+ scan_en hold (\S+) on \d+ .* (PASS|FAIL)$", text, re.M)
+    expected = {(level, corner) for level in LEVELS for corner in ("SS", "FF")}
+    missing = sorted(expected - {(session[0], session[1]) for session in sessions})
+    if missing:
+        raise Miss("no session line for " + ", ".join(f"{level} {corner}" for level, corner in missing))
+    setup = min(float(session[2]) for session in sessions)
+    hold = min(float(session[3]) for session in sessions)
+    scan_setup = min(float(session[4]) for session in sessions)
+    scan_hold = min(float(session[5]) for session in sessions)
+    failed = sum(session[6] == "FAIL" for session in sessions)
+    figure = (f"setup WNS {ps(setup)}, hold WNS {ps(hold)}, from scan_en {ps(scan_setup)}/{ps(scan_hold)}, "
+              f"{failed} of {len(sessions)} sessions fail")
+    return failed == 0, figure
+
+
 def verdict_line(pattern, passing):
     def parse(text):
         found = re.findall(pattern, text, re.M)
@@ -146,6 +163,7 @@ FLOORPLAN_PICKS = [("die outline", "die"), ("SLVT share of cells", "SLVT")]
 
 CHECKS = {
     "flat-timing": flat_timing,
+    "flow-mode": flow_mode,
     "scan-shift-tlb_bank": verdict_line(r"^(SCAN (PASS|FAIL):.*)$", r"^SCAN PASS"),
     "scan-shift-tlb_resp": verdict_line(r"^(SCAN (PASS|FAIL):.*)$", r"^SCAN PASS"),
     "scan-shift-tlb_top": verdict_line(r"^(SCAN (PASS|FAIL):.*)$", r"^SCAN PASS"),

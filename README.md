@@ -128,6 +128,8 @@ The release flow, outside CI:
   minutes for the bank, 10 for the response and 20 for the top); the partitions first.
 - `make power-sources`: the IR feed points of every level, from the floorplans.
 - `make flat-timing`: timing across the levels, from the final netlists and the sign-off parasitics.
+- `make flow-mode`: every level's final netlist timed in the flow's own mode (`scan_en` free) at SS
+  and FF, with the sign-off parasitics; a step of `make signoff`.
 - `make ir-sum`: each rail's drop summed over the levels.
 - `make scan-shift-tlb_top`, `make xcheck-gate`: the scan shift and the four-state reset check on the
   routed netlists.
