@@ -87,6 +87,7 @@ cts-$(1): scan-$(1)
 		$$(if $$($(1).SPARE_LEAF_REACH),SPARE_LEAF_REACH=$$($(1).SPARE_LEAF_REACH)) \
 		$$(if $$($(1).CTS_TREE_REPAIR),CTS_TREE_REPAIR=$$($(1).CTS_TREE_REPAIR)) \
 		$$(if $$($(1).PORT_HOLD_GUARD),PORT_HOLD_GUARD=$$($(1).PORT_HOLD_GUARD)) \
+		$$(if $$($(1).CTS_SETUP_HOLD_CELLS),CTS_SETUP_HOLD_CELLS=$$($(1).CTS_SETUP_HOLD_CELLS)) \
 		$$(if $$($(1).CTS_HOLD_REPAIR),CTS_HOLD_REPAIR=$$($(1).CTS_HOLD_REPAIR)) $$(PNR_RUN) flow/cts.tcl)
 
 grt-$(1): cts-$(1)

@@ -220,7 +220,16 @@ if {[info exists ::env(CTS_TREE_REPAIR)] && $::env(CTS_TREE_REPAIR)} {
 # Hold is repaired at FF with the level's margin over the 8 ps uncertainty.
 set hold_margin $::env(HOLD_MARGIN)
 repair_design
+# The setup repair pads hold too, as it finishes. CTS_SETUP_HOLD_CELLS=1 frees the delay cells for it,
+# as for the hold repair, which would otherwise find that padding done with BUFx2 and BUFx4.
+set setup_hold_cells [expr {[info exists ::env(CTS_SETUP_HOLD_CELLS)] && $::env(CTS_SETUP_HOLD_CELLS)}]
+if {$setup_hold_cells} {
+    unset_dont_use $::env(HOLD_CELLS)
+}
 repair_timing -setup
+if {$setup_hold_cells} {
+    set_dont_use $::env(HOLD_CELLS)
+}
 # At the top, the gated branches reach their registers up to 30 ps after the ungated ones at FF,
 # though the tree is balanced at SS: the west inputs and scan links across branches take about
 # 10,000 hold buffers, over the repair's default cap of a fifth of the cells.

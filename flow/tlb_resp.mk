@@ -40,6 +40,10 @@ tlb_resp.ECO_HOLD_REPAIR = 1
 # with sign-off's hold at +1.6 ps; with no extra ps, 1,132 and +1.5 ps (run r13).
 tlb_resp.ECO_HOLD_RECOVERY = 1
 tlb_resp.HOLD_CELLS = $(tlb_bank.HOLD_CELLS)
+# The tree step's setup repair padded hold at 789 ends with BUFx2 and BUFx4 once the fill path's copy
+# of the size enables came in, and the response took 1,409 hold cells; with the delay cells free for
+# it, 1,042 (run r14).
+tlb_resp.CTS_SETUP_HOLD_CELLS = 1
 # The repair on the global routes keeps 20 ps of setup in hand, and the ECO round aims at 20 ps and
 # may spend ten times the area share for a share of the period. Repaired to 0 ps there, the response
 # came out of the ECO round at 8 to 13 ps in the flow's own extraction (sign-off +15.5 ps, below
