@@ -46,8 +46,9 @@ Port                         Dir   Meaning
 
 A lane that is valid and misses has ``rsp_hit`` 0 and ``rsp_fault`` 0, and its page is offered to the
 miss queue. Bits of lanes that are not valid in the pass are 0, and so are ``rsp_paddr`` and ``rsp_attr``
-of a lane that misses. While ``rsp_valid`` is 0 every other ``rsp_`` output is 0, except in the few
-cycles between the fall of ``rst_n`` and the internal reset, where only ``rsp_valid`` is forced.
+of a lane that misses. While ``rsp_valid`` is 0 every other ``rsp_`` output is 0, except in the
+cycles up to the fourth rising edge of ``clk`` after the fall of ``rst_n``, where only ``rsp_valid`` is
+forced.
 
 Miss requests and fills (east edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -85,8 +86,11 @@ APB and configuration (north edge, ``pclk``)
 ============================ ===== ===================================================================
 Port                         Dir   Meaning
 ============================ ===== ===================================================================
-``pclk``                     in    APB clock, 100 MHz, asynchronous to ``clk``.
-``preset_n``                 in    APB reset, active low, asynchronous assertion.
+``pclk``                     in    APB clock, 100 MHz, asynchronous to ``clk``. It may stop while no
+                                   access is in progress. After it starts again, ``apb_psel`` is low
+                                   at its first two rising edges.
+``preset_n``                 in    APB reset, active low, asynchronous assertion, held low for at
+                                   least two rising edges of ``pclk``.
 ``apb_paddr[11:0]``          in    Byte address. Bits 1:0 are ignored.
 ``apb_psel``                 in    APB select.
 ``apb_penable``              in    APB access phase; not read, since an access starts on ``apb_psel``.
@@ -104,7 +108,8 @@ Clock, reset and scan (north edge)
 Port                         Dir   Meaning
 ============================ ===== ===================================================================
 ``clk``                      in    Main clock, 1.125 GHz.
-``rst_n``                    in    Main reset, active low, asynchronous assertion.
+``rst_n``                    in    Main reset, active low, asynchronous assertion, held low for at
+                                   least three rising edges of ``clk``.
 ``scan_en``                  in    Scan shift enable. 0 in functional operation.
 ``scan_in[19:0]``            in    Scan chain inputs.
 ``scan_out[19:0]``           out   Scan chain outputs.
@@ -118,7 +123,8 @@ Registers
 
 Registers are 32 bits wide. Reads of unmapped addresses return 0 and writes to them are ignored,
 without an error. The keys and enables are held in the main clock domain, so an access waits for the
-main domain to acknowledge it (about three ``pclk`` cycles of wait states).
+main domain to acknowledge it (three ``pclk`` cycles of wait states at the rated clocks, four when an
+access follows the previous one with ``apb_psel`` held).
 
 ========= ============= ===== =========== ==========================================================
 Address   Name          Type  Reset       Fields
@@ -132,8 +138,8 @@ Address   Name          Type  Reset       Fields
                                           every entry.
 0x010     INVALIDATE    WO    (reads 0)   [0] invalidate every entry. [1] invalidate entries of the
                                           ASID in [14:8]. Bit 0 wins if both are set.
-0x014     ERR_INJECT    WO    (reads 0)   [0] the next fill that is installed is written with its
-                                          tag parity inverted.
+0x014     ERR_INJECT    WO    (reads 0)   [0] arm an inversion of the tag parity of a fill (the
+                                          specification, Parity errors).
 ========= ============= ===== =========== ==========================================================
 
 An access while the main domain is in reset completes with ``apb_pslverr`` 1 and has no effect; a read
@@ -154,8 +160,9 @@ A fill and a lookup on one set
 An invalidate against a fill in flight
     A fill whose ASID matches an invalidate (or any fill, for invalidate all) that reaches the response
     and banks at or before the fill's write edge is cancelled: its slot still passes, and the victim
-    entry is written invalid. A waiting queue entry that matches is marked dead; its fill is dropped when
-    it returns.
+    entry is written invalid. A fill that an invalidate matches after its write edge is not cancelled
+    but takes no more merges. A waiting queue entry that matches is marked dead; its fill is dropped
+    when it returns.
 
 An invalidate against a waiting miss
     A queue entry that matches and has not been sent is removed. One that has been sent is marked dead
@@ -175,8 +182,9 @@ An APB access while the main domain is in reset
     domain when that domain enters reset completes the same way.
 
 A multi-hit
-    If several ways of one lookup hit, the lowest way wins. Fills keep one copy of a page, so a multi-hit
-    only follows a change of keys or enables without an invalidate, which the hardware always adds.
+    If several ways of one lookup hit, the lowest way wins. A page is held twice only after its lookup
+    missed on a parity error in another way and it was filled again; both copies are the L2 TLB's
+    answers for that page, and an invalidate clears both.
 
 A miss with the queue full
     The lane reports a miss and the page is not queued.
@@ -252,5 +260,5 @@ Port                         Dir   Meaning
 ``slot_req``                 out   One-cycle pulse: the front end must make a fill slot.
 ``cfg_key``, ``cfg_size_en`` in    As for tlb_bank.
 ``cfg_inv_*``                in    As for tlb_bank.
-``cfg_perr_inject``          in    One-cycle pulse: arm the parity inversion of the next installed fill.
+``cfg_perr_inject``          in    One-cycle pulse: arm the parity inversion of ERR_INJECT.
 ============================ ===== ===================================================================

@@ -248,8 +248,8 @@ What we decided where the specification is silent
   or a decision at that edge.
 - An invalidate at the edge that takes a fill does not cancel it. The fill's entry is dead by then and
   the fill is dropped at a+1.
-- An invalidate between the write and the marker clears the line, and the fill still counts as in
-  flight for merging. The lane retries after the marker.
+- An invalidate between the write and the marker clears the line, and the fill no longer counts as
+  in flight for merging.
 - Retiring entries are not changed by invalidates.
 - A main reset clears the valid bits (they are flops with a synchronous reset) and the 2 MB enable
   returns to 1.

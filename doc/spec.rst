@@ -158,8 +158,9 @@ Permissions. A hit faults if the read bit is 0, or if the wave writes and the wr
 is reported as a hit with ``rsp_fault`` set. The execute and user bits are stored and not checked.
 
 Replacement age. Every entry (way, set) has a 2-bit age in the response, 0 after reset. A hit on any
-port sets the entry's age to 0. When a fill chooses its victim, the victim's age becomes 0 and every
-other candidate's age grows by one, up to 3. An entry that is hit in the same cycle keeps age 0.
+port sets its entry's age to 0 at its R2 edge. When a fill chooses its victim, the victim's age
+becomes 0 and every other candidate's age grows by one, up to 3. The victim is chosen at a+2 from the
+ages before that edge, and an entry hit at that edge ends at age 0.
 
 Miss queue. The queue holds 8 entries, each a 4 KB page number, an ASID, a state and a sent bit.
 
@@ -176,8 +177,8 @@ dead         An invalidate matched it after its request was sent; its own fill i
 At R2, every valid port that misses (or reports a parity error) offers its page and the wave's ASID,
 in port order. An offer merges, and nothing is queued, if an entry in any state other than free holds
 the same page and ASID, or if the fill in flight is of that ASID and its page, at its installed size,
-covers the offered page. A fill is in flight from the edge that takes it until it is dropped or its
-marker passes R1, and a cancelled fill no longer counts.
+covers the offered page. A fill is in flight from the edge that takes it until it is dropped, its
+marker passes R1, or an invalidate matches it.
 Otherwise it takes the lowest free entry as live. With no free entry it is dropped. The lane reports
 a miss in every case. The lowest live entry that has not been sent drives ``miss_valid``.
 
@@ -219,17 +220,20 @@ Invalidates. An invalidate (all entries, or the entries of one ASID) reaches eve
 response at the same edge. It clears the matching valid bits in every copy. A matching live entry that
 has not been sent becomes free; a matching live, covered or dead entry that has been sent becomes dead.
 A matching fill that waits in the response or the banks is cancelled: its slot still passes and the
-victim entry is written invalid, and misses are no longer merged into it. An entry whose request
-transfers at the edge of the invalidate counts as sent.
+victim entry is written invalid. A fill that an invalidate matches after its write edge is not
+cancelled but takes no more merges. An entry whose request transfers at the edge of the invalidate
+counts as sent.
 
 Parity errors. A lookup with a parity error reports a miss and queues the page like any miss. The
 response also clears the entry in all four copies through the fill path, with the install bit 0. One
 clear waits at a time, and it takes the idle path ahead of a fill (``fill_ready`` stays 0 meanwhile);
 its broadcast, slot and marker follow the timing of a fill. A parity error found while a clear waits or
 is in flight asks for no clear, since the next lookup finds it again. If several ports report one in a
-cycle, the lowest port's entry is cleared. ERR_INJECT arms an inversion of the tag parity of the next
-installed fill (a clear does not use it up), which is the way to test this path from the ports. A main
-reset disarms it.
+cycle, the lowest port's entry is cleared. ERR_INJECT arms an inversion of the tag parity, which the
+first installed fill that is not cancelled at or before its a+2 edge takes at that edge (a clear
+does not use it up). An arm that lands at that edge waits for the next fill, and a later cancel of
+the fill spends it. ERR_INJECT is the way to test this path from the ports, and a main reset
+disarms it.
 
 Configuration
 -------------
@@ -267,8 +271,9 @@ A reset of one domain alone returns that domain's state to its reset values and 
 domain alone. A main reset drops every wave, miss and fill in flight, and no result is presented for
 them. It also returns the key (0) and the enables (all sizes) to their reset values. ``req_ready``,
 ``rsp_valid``, ``fill_ready`` and ``miss_valid`` are forced low by the raw ``rst_n`` from the moment it
-is asserted, and ``apb_pready`` by the raw ``preset_n``, so no port completes a transfer while the logic
-behind it is in reset. The main-domain outputs are gated by ``rst_n`` at the port. ``apb_pready`` comes
+is asserted, and ``apb_pready`` by the raw ``preset_n``. With each reset held for its minimum width
+(interface description, Top ports), no port therefore completes a transfer while the logic behind
+it is in reset. The main-domain outputs are gated by ``rst_n`` at the port. ``apb_pready`` comes
 from a flop that ``preset_n`` clears asynchronously instead, because a gate at the port would have to
 meet the 4 ns APB output budget from an asynchronous input. The L2 TLB side of a main reset is stated in the interface description.
 

@@ -62,7 +62,7 @@ entries      120 pages of three ASIDs and 310 pages of index 0 in    every copy 
              placed on each port; then two sweeps that write every   swept entry through every port before and after the
              entry once with ASIDs 20 and 21 alternating by entry,   invalidate and the reset, every resident page after
              with hits in sets 16 to 31 between fills, each followed the parity clears, at least 8 fills whose victim a
-             by an ASID invalidate; two bad entries in the full      same-cycle hit moved
+             by an ASID invalidate; two bad entries in the full      hit at the fill's a+1 edge moved
              table, a main reset, and hits on each way through each
              port timed to the victim choice of a fill
 ============ ======================================================= ===================================================
@@ -73,7 +73,7 @@ the hash and size table of the specification, and sends only a page whose victim
 An entry that stays younger than every competitor is reached by first rewriting one of them. Each
 sweep ends with all 256 entries written, so a fault confined to one entry of one copy is met by a
 page of a known ASID. The hits timed to a victim choice are aimed the same way: the bench looks for a
-resident page whose entry would be the victim and whose hit in the same cycle moves the choice to
+resident page whose entry would be the victim and whose hit at the fill's a+1 edge moves the choice to
 another way, holds the fill in the L2 TLB model, and releases it eight edges after the hit's wave is
 accepted.
 

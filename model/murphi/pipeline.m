@@ -479,7 +479,7 @@ begin
           end;
         end;
         if old_fill.phase != IDLE & old_fill.phase != DROPPED & !old_fill.cancelled
-           & old_fill.asid = r1.asid then
+           & !(old_fill.phase = WRITTEN & old_fill.cleared) & old_fill.asid = r1.asid then
           if old_fill.phase = TAKEN then
             if !SIZE_FROM_A1 & covers(install_key(old_fill.page, mapsize[old_fill.asid]), p) then
               merged := true;
