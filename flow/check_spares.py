@@ -549,7 +549,7 @@ def tiles(box, size):
             yield tx, ty
 
 
-def judge(design, reference, macros, sites, leakage):
+def judge(design, reference, macros, sites, leakage, patched=frozenset()):
     level = Level(design.name)
     units = design.units
     components = design.components
@@ -750,6 +750,14 @@ def judge(design, reference, macros, sites, leakage):
                 elif nets:
                     faults.append(f"{name} {pin} has a connection ({', '.join(nets)})")
                     used = True
+            # A metal-only patch may wire the spares that it names, and only those.
+            if name in patched:
+                faults = [fault for fault in faults if not (fault.startswith(f"{name} ") and
+                                                            ("not on its tie net" in fault or "has a connection" in fault))]
+                if not used:
+                    faults.append(f"{name} is named by a patch but unused")
+                level.states[name] = "patched"
+                continue
             level.states[name] = ("tie" if kind == TIE_KIND else "in use" if used else "faulty" if untied
                                   else "unused")
         if tie_net not in design.nets:
@@ -801,12 +809,20 @@ def judge(design, reference, macros, sites, leakage):
         if chain is None:
             wrong.append(f"{name} is off the scan chains: {position}")
             position = None
+        if name in patched:
+            if not uses:
+                wrong.append(f"{name} is named by a patch but unused")
+            faults.extend(wrong)
+            level.states[name] = "patched"
+            level.flops[name] = (clock or "", chain, position)
+            continue
         faults.extend(uses + wrong)
         level.states[name] = "in use" if uses else "faulty" if wrong else "unused"
         level.flops[name] = (clock or "", chain, position)
     unused = sum(level.states[name] == "unused" for name in level.flops)
     in_use = sum(level.states[name] == "in use" for name in level.flops)
-    level.figures.update(flops_unused=unused, flops_in_use=in_use)
+    level.figures.update(flops_unused=unused, flops_in_use=in_use,
+                         patched=sum(state == "patched" for state in level.states.values()))
     level.checks.append(("flops", f"{unused} spare flops unused: clocked from port {CLOCK_PORT}, SE from port "
                                   f"{SCAN_ENABLE_PORT}, {FLOP_DATA} tied, on a scan chain, {FLOP_OUTPUT} to scan "
                                   f"inputs only; {in_use} in use", faults))
@@ -836,11 +852,14 @@ def judge(design, reference, macros, sites, leakage):
         linked = {(name, pin) for name in before | spares for pin in FLOP_LINKED
                   if SPARE_NAME.match(name).group(2) == FLOP_KIND}
         for key in sorted((set(old_pins) | set(new_pins)) - linked):
+            if key[0] in patched:
+                continue
             if key[0] in before | spares and old_pins.get(key) != new_pins.get(key):
                 faults.append(f"{key[0]} {key[1]} was on {', '.join(old_pins.get(key, [])) or 'no net'}, is on "
                               f"{', '.join(new_pins.get(key, [])) or 'no net'}")
         for net in sorted(name for name in set(reference.nets) | set(design.nets) if TIE_NET.match(name)):
-            old, new = sorted(reference.nets.get(net, [])), sorted(design.nets.get(net, []))
+            old = sorted(pin for pin in reference.nets.get(net, []) if pin[0] not in patched)
+            new = sorted(pin for pin in design.nets.get(net, []) if pin[0] not in patched)
             if old != new:
                 changed = ", ".join(" ".join(pin) for pin in sorted(set(old) ^ set(new))[:4])
                 faults.append(f"{net} held {len(old)} pins at placement and holds {len(new)}, changed: {changed}")
@@ -894,6 +913,8 @@ def print_level(level):
     print(f"{prefix}: {figures['area']:.3f} um2, {leakage}")
     if "flops_unused" in figures:
         print(f"{prefix}: spare flops {figures['flops_unused']} unused, {figures['flops_in_use']} in use")
+    if figures.get("patched"):
+        print(f"{prefix}: {figures['patched']} spare cells wired by a patch")
     for check, verdict, faults in level.checks:
         if not faults:
             print(f"{prefix}: {check} PASS, {verdict}")
@@ -958,6 +979,8 @@ def main():
     parser.add_argument("--liberty", action="append", type=Path, default=[],
                         help="typical-corner Liberty file of the spare cells' Vt, .lib or .lib.gz")
     parser.add_argument("--table", action="append", type=Path, default=[], help="figures table, .csv or .rst")
+    parser.add_argument("--patch", action="append", default=[], metavar="LEVEL=PATCH",
+                        help="a metal-only patch on a level: the spares that its 'use' lines name may be wired")
     parser.add_argument("--list", type=Path, help="CSV of every spare cell: level, name, cell, place, state, and "
                                                   "a flop's clock net, scan chain and position in it")
     arguments = parser.parse_args()
@@ -966,6 +989,22 @@ def main():
     for path in arguments.table:
         if path.suffix not in (".csv", ".rst"):
             parser.error(f"{path}: a table is .csv or .rst")
+
+    patched = defaultdict(set)
+    for entry in arguments.patch:
+        level_name, _, path = entry.partition("=")
+        if not path:
+            parser.error(f"--patch {entry}: give LEVEL=PATCH")
+        try:
+            lines = Path(path).read_text().splitlines()
+        except OSError as error:
+            parser.error(f"--patch {entry}: {error}")
+        for number, line in enumerate(lines, 1):
+            words = line.split("#", 1)[0].split()
+            if words[:1] == ["use"]:
+                if len(words) != 3:
+                    parser.error(f"{path}:{number}: cannot read the 'use' line")
+                patched[level_name].add(words[1])
 
     library = None
     try:
@@ -991,7 +1030,7 @@ def main():
             masters = {design.components[name][0] for name in design.components if SPARE_NAME.match(name)}
             if masters - set(leakage):
                 leakage.update(read_leakage(arguments.liberty, sorted(masters - set(leakage))))
-            level = judge(design, reference, *library, leakage)
+            level = judge(design, reference, *library, leakage, frozenset(patched.get(design.name, ())))
             for name, master, _, x, y, orient in places:
                 clock, chain, position = level.flops.get(name, ("", None, None))
                 spares.append((design.name, name, master, f"{x / design.units:g}", f"{y / design.units:g}", orient,

@@ -15,6 +15,7 @@ SPARES_LOGS = $(BUILD)/spares_check
 define spares_run
 @mkdir -p $(SPARES_LOGS); \
 	$(SPARES_CHECK) $(foreach level,$(1),$(foreach lef,$($(level).EXTRA_LEFS),--lef $(lef))) \
+		$(foreach level,$(1),$(foreach patch,$($(level).SPARE_PATCHES),--patch $(level)=$(patch))) \
 		--table $(SPARES_LOGS)/$(2).rst --table $(SPARES_LOGS)/$(2).csv \
 		$(foreach level,$(1),$(BUILD)/$(level)/6_final.def $(BUILD)/$(level)/3_place.def) \
 		> $(SPARES_LOGS)/$(2).log 2>&1; \
@@ -41,7 +42,8 @@ SPARES_SELFTESTS = pass:PASS far:farther_than_20_um missing_kind:lacks moved:mov
 	off_grid:off_the_site_grid overlap:overlaps low_share:under_1% missing:is_missing malformed:cannot_read \
 	flop_data:is_in_use:_its_D_is_on flop_output:is_in_use:_its_QN_reaches flop_clock:is_not_clocked \
 	flop_scan_enable:is_off_the_scan_enable flop_scan_input:off_the_scan_chains:_its_SI \
-	flop_open_output:its_QN_reaches_no_scan_input
+	flop_open_output:its_QN_reaches_no_scan_input patched:PASS patched_unnamed:not_on_its_tie_net \
+	patched_unused:is_named_by_a_patch_but_unused
 
 check-spares-checks:
 	@mkdir -p $(SPARES_LOGS)/selftest; \
@@ -54,8 +56,11 @@ check-spares-checks:
 		case=$${entry%%:*}; expected=$$(echo $${entry#*:} | tr _ ' '); log=$(SPARES_LOGS)/selftest/$$case.log; \
 		final=tests/cases/spares/$$case.def; reference=tests/cases/spares/reference.def; \
 		if [ $$case = low_share ]; then final=$(SPARES_LOGS)/selftest/low_share.def; fi; \
+		if [ $$case = patched_unnamed ]; then final=tests/cases/spares/patched.def; fi; \
+		if [ $$case = patched_unused ]; then final=tests/cases/spares/pass.def; fi; \
 		if [ -f tests/cases/spares/$$case.reference.def ]; then reference=tests/cases/spares/$$case.reference.def; fi; \
-		$(SPARES_CHECK) $$final $$reference > $$log 2>&1; status=$$?; \
+		patch=; if [ -f tests/cases/spares/$$case.patch ]; then patch="--patch spares_case=tests/cases/spares/$$case.patch"; fi; \
+		$(SPARES_CHECK) $$patch $$final $$reference > $$log 2>&1; status=$$?; \
 		if [ "$$expected" = PASS ] && [ $$status -ne 0 ]; then \
 			echo "selftest $$case: failed, but must pass"; cat $$log; failed=$$((failed + 1)); \
 		elif [ "$$expected" != PASS ] && [ $$status -eq 0 ]; then \
