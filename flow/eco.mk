@@ -42,24 +42,31 @@ define eco_flat
 	test $$failed -eq 0
 endef
 
-# $(call eco_variant,LEVEL,VARIANT): eco/LEVEL_VARIANT.patch on LEVEL's final database gives the folder
-# $(BUILD)/LEVEL_VARIANT, which signoff/LEVEL_VARIANT.toml judges.
-define eco_variant
-.PHONY: $(2)-$(1) $(2)-signoff-$(1) $(2)-flat-timing $(2)-flat-timing-reference
+# $(call eco_patch,LEVEL,VARIANT): eco/LEVEL_VARIANT.patch on LEVEL's final database gives the folder
+# $(BUILD)/LEVEL_VARIANT.
+define eco_patch
+.PHONY: $(2)-$(1)
 
 $(2)-$(1):
 	@test -f $(BUILD)/$(1)/6_final.odb || { echo "$(2)-$(1): $(BUILD)/$(1)/6_final.odb is missing"; exit 1; }
 	$$(call stage,$(1)_$(2),eco,$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def eco/$(1)_$(2).patch \
 		$$(ECO_SCRIPTS),\
 		export $$(call level_env,$(1)) ECO_START=$(BUILD)/$(1)/6_final.odb ECO_PATCHES=eco/$(1)_$(2).patch \
-			ECO_OUT=$(BUILD)/$(1)_$(2) ECO_LAYERS=$$(ECO_LAYERS) && \
+			ECO_OUT=$(BUILD)/$(1)_$(2) ECO_LAYERS=$$(or $$($(1)_$(2).ECO_LAYERS),$$(ECO_LAYERS)) && \
 		$$(PNR_RUN) flow/eco_patch.tcl && $$(PNR_RUN) flow/eco_route.tcl && $$(PNR_RUN) flow/eco_splice.tcl && \
 		python3 flow/eco_compare.py $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)_$(2)/6_final.def \
-			--nets $(BUILD)/$(1)_$(2)/eco/nets.txt --tech $$(ECO_TECH_LEF) --layers "$$(ECO_CHANGED_LAYERS)" \
+			--nets $(BUILD)/$(1)_$(2)/eco/nets.txt --tech $$(ECO_TECH_LEF) \
+			--layers "$$(or $$($(1)_$(2).ECO_CHANGED_LAYERS),$$(ECO_CHANGED_LAYERS))" \
 			--report $(BUILD)/$(1)_$(2)/eco/compare.rpt && \
 		python3 flow/gds.py $(BUILD)/$(1)_$(2)/6_final.def $(1) $(BUILD)/$(1)_$(2)/6_final.gds $$(PLATFORM_DIR) \
 			$$($(1).EXTRA_LEFS))
 	@grep '^eco' $(BUILD)/$(1)_$(2)/eco.log
+endef
+
+# $(call eco_variant,LEVEL,VARIANT): the patch, and signoff/LEVEL_VARIANT.toml to judge its folder.
+define eco_variant
+$(call eco_patch,$(1),$(2))
+.PHONY: $(2)-signoff-$(1) $(2)-flat-timing $(2)-flat-timing-reference
 
 $(2)-signoff-$(1): $(2)-$(1)
 	signoff run signoff/$(1)_$(2).toml -j $$(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(1)_$(2)
@@ -76,6 +83,13 @@ $(2)-flat-timing-reference:
 endef
 
 $(eval $(call eco_variant,tlb_resp,trial))
+# SIZE ENABLE COPY
+# The fill path's copy of the size enables, which the release puts in the response's place (see the
+# release's layout). The enable nets run on M5 and M6 from the west pins to the candidate logic, so
+# this patch routes its nets on M2 to M6.
+tlb_resp_size_en.ECO_LAYERS = M2-M6
+tlb_resp_size_en.ECO_CHANGED_LAYERS = $(ECO_CHANGED_LAYERS) V4 M5 V5 M6
+$(eval $(call eco_patch,tlb_resp,size_en))
 
 # TRIAL PATCH
 # One gate of each of the response's 32 lanes' result logic, rebuilt from a spare of its master. The

@@ -1,9 +1,9 @@
 # RELEASE
-# Every level from a clean build folder to GDS, the partitions first and the top from their views,
-# then the sign-off command whole on each level, one at a time, then the project's own checks, their
-# selftests on the routed design and the hand-off views. A failed build ends the run; every later
-# step runs whatever the earlier ones gave. The last lines, one for each level and check and a
-# verdict, are kept in $(BUILD)/release/summary.txt, and the run's wall time and peak memory in
+# The release's layout from a clean build folder (see LAYOUT below), then the sign-off command whole
+# on each level, one at a time, then the project's own checks, their selftests on the routed design
+# and the hand-off views. A failed build ends the run; every later step runs whatever the earlier
+# ones gave, with no stage of any level run again. The last lines, one for each level and check and
+# a verdict, are kept in $(BUILD)/release/summary.txt, and the run's wall time and peak memory in
 # $(BUILD)/release/resources.txt. Outside CI: it takes hours.
 RELEASE = $(BUILD)/release
 RELEASE_PARTITIONS = tlb_bank tlb_resp
@@ -12,6 +12,47 @@ RELEASE_CHECKS = flat-timing flow-mode scan-shift-tlb_bank scan-shift-tlb_resp s
 	check-buses check-final-tlb_bank check-final-tlb_resp check-final-tlb_top flat-timing-checks \
 	scan-shift-selftest scan-shift-enable-selftest xcheck-gate-selftest xcheck-gate-bank-selftest check-selftest \
 	hold-count hold-count-checks check-spares check-spares-checks eco-patch-checks handoff
+RELEASE_STAGES = synth floorplan place scan cts grt route eco final gds abstract
+RELEASE_HOLD = $(foreach level,$(LEVELS),$(RELEASE_STAGES:%=-o %-$(level)))
+
+# LAYOUT
+# The release is release 1.3.1's layout with a metal-only patch on the response. Release 1.3.1 is
+# built from its own commit, with its own flow, into this build folder. The patch then gives the
+# response's final files, and its views are written again from them; the present RTL is synthesized
+# for the equivalence checks; the top's GDS is merged again with the patched response. The released
+# files stay in LEVEL/released, where the frozen check finds the response's start.
+RELEASE_BASE_COMMIT = 90170bc
+RELEASE_BASE = $(BUILD)/release_base
+RELEASE_PATCH = size_en
+RELEASE_PATCHED = 6_final.odb 6_final.def 6_final.v 6_final.gds
+RELEASE_VIEWS = tlb_resp.lef tlb_resp_SS.lib tlb_resp_TT.lib tlb_resp_FF.lib
+
+# Once the patched response is in place, the spare check takes the spares that the patch wires as
+# in use by it.
+tlb_resp.SPARE_PATCHES = $(if $(wildcard $(BUILD)/tlb_resp/released),eco/tlb_resp_$(RELEASE_PATCH).patch)
+
+.PHONY: release-layout
+
+# A folder that holds a patched response already is built again from the base.
+release-layout:
+	@git cat-file -e $(RELEASE_BASE_COMMIT)^{commit} \
+		|| { echo "release-layout: commit $(RELEASE_BASE_COMMIT) is not in this clone"; exit 1; }
+	@if [ -d $(BUILD)/tlb_resp/released ]; then rm -rf $(BUILD)/tlb_resp $(BUILD)/tlb_top; fi; \
+	rm -rf $(RELEASE_BASE) $(BUILD)/resynth $(BUILD)/tlb_resp_$(RELEASE_PATCH); mkdir -p $(RELEASE_BASE); \
+	git archive $(RELEASE_BASE_COMMIT) | tar -x -C $(RELEASE_BASE)
+	$(MAKE) -C $(RELEASE_BASE) --no-print-directory BUILD=$(abspath $(BUILD)) $(RELEASE_PARTITIONS:%=gds-%)
+	$(MAKE) -C $(RELEASE_BASE) --no-print-directory BUILD=$(abspath $(BUILD)) $(RELEASE_PARTITIONS:%=abstract-%)
+	$(MAKE) -C $(RELEASE_BASE) --no-print-directory BUILD=$(abspath $(BUILD)) gds-tlb_top
+	$(MAKE) --no-print-directory $(RELEASE_PATCH)-tlb_resp
+	$(MAKE) --no-print-directory synth-tlb_resp BUILD=$(BUILD)/resynth
+	@mkdir -p $(BUILD)/tlb_resp/released $(BUILD)/tlb_top/released; \
+	for file in 1_synth.v $(RELEASE_PATCHED) $(RELEASE_VIEWS); do mv $(BUILD)/tlb_resp/$$file $(BUILD)/tlb_resp/released/; done; \
+	for file in $(RELEASE_PATCHED); do cp $(BUILD)/tlb_resp_$(RELEASE_PATCH)/$$file $(BUILD)/tlb_resp/; done; \
+	cp $(BUILD)/resynth/tlb_resp/1_synth.v $(BUILD)/tlb_resp/1_synth.v; \
+	mv $(BUILD)/tlb_top/6_final.gds $(BUILD)/tlb_top/released/
+	$(MAKE) --no-print-directory abstract-tlb_resp -o final-tlb_resp
+	python3 flow/gds.py $(BUILD)/tlb_top/6_final.def tlb_top $(BUILD)/tlb_top/6_final.gds $(PLATFORM_DIR) \
+		$(tlb_top.EXTRA_LEFS) $(tlb_top.PARTITIONS:%=$(BUILD)/%/6_final.gds)
 
 .PHONY: signoff release-steps release-summary release-summary-selftest
 
@@ -23,15 +64,14 @@ signoff:
 
 release-steps:
 	@echo "== build"; \
-	( $(MAKE) --no-print-directory $(RELEASE_PARTITIONS:%=gds-%) && \
-	  $(MAKE) --no-print-directory $(RELEASE_PARTITIONS:%=abstract-%) && \
-	  $(MAKE) --no-print-directory gds-tlb_top ) > $(RELEASE)/build.log 2>&1; \
+	$(MAKE) --no-print-directory release-layout > $(RELEASE)/build.log 2>&1; \
 	echo $$? > $(RELEASE)/build.rc; \
 	tail -3 $(RELEASE)/build.log; \
 	test "$$(cat $(RELEASE)/build.rc)" = 0 || exit 1; \
 	for step in $(RELEASE_LEVELS:%=signoff-%) $(RELEASE_CHECKS); do \
 		echo "== $$step"; \
-		$(MAKE) --no-print-directory $$step GATE_BUILD=$(BUILD) GATE_DIR=$(BUILD)/gate > $(RELEASE)/$$step.log 2>&1; \
+		$(MAKE) --no-print-directory $$step $(RELEASE_HOLD) GATE_BUILD=$(BUILD) GATE_DIR=$(BUILD)/gate \
+			> $(RELEASE)/$$step.log 2>&1; \
 		echo $$? > $(RELEASE)/$$step.rc; \
 		tail -3 $(RELEASE)/$$step.log; \
 	done
