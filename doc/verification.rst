@@ -44,7 +44,13 @@ races        an ASID invalidate swept over 16 positions against one  the page is
              lookups of the page on a rotating port every cycle, a   dead entry waits
              late fill after a remap, invalidates in traffic
 sizes        every SIZE_EN value, a page held twice after its size   SIZE_EN bit 0 reads 1, the lowest way wins, four
-             changed without an invalidate, four ports on one entry  ports hit one entry
+             changed without an invalidate, four ports on one        ports hit one entry; a fill taken at the edge before
+             entry; then, with key 0, SIZE_EN written from 7 to 5    the invalidate in each of the three cases (4 KB and
+             and back twenty times, each against the held fill of a  64 KB pages from 7 to 5, 4 KB pages from 5 to 7),
+             4 KB or 64 KB page taken at one of five edges around    and the victims that follow, by the candidates of
+             the write's invalidate, with eight 4 KB pages of index  the old setting
+             1 that share one entry in every 4 KB way looked up
+             every cycle
 queue        twelve misses with ``miss_ready`` held low, then a      eight queued, eight requests once each, the rest
              slow and often closed L2 TLB                            requested after a retry
 parity       ERR_INJECT before fills, repeated lookups of a bad      the bad entry misses, is cleared, requested once
@@ -99,15 +105,16 @@ entries of way 7 receives a bad page, which is looked up and cleared, and the pa
 more with its refill held in the L2 TLB model: it must miss. Way 7 loses every tie of ages, so it is
 the victim only as the strictly oldest candidate, and no other run places a clear there.
 
-The ``races`` run uses seed 3 and ``queue`` seed 2; the others use seed 1. The twelve runs take about
-14 s in Verilator (``make bench``, RTL as at 1f4942a) after a build of 7.5 minutes on a
-shared machine, most of it the design. The ``entries`` run takes 5.1 s of that (38,876 edges, under
-its watchdog of 80,000), ``fills`` 1.6 s (10,131 edges, of which the age ladder takes 524 fills, 40,000
-allowed) and ``parity`` 2.9 s (16,291 edges, 40,000 allowed); before the age ladder and the aimed
-parity cases these two took about 1,600 and 3,700 edges. All twelve runs also pass in the four-state
-simulator (``make bench-sim``, 22 s on four threads). The sign-off bench check on the same tree
-(``--only bench``, its own output folder) passes all twelve runs and measures 26.5 s of simulation
-(``rtl_simulation_s``; 17.7 s in run r6, 40 s allowed).
+The ``races`` run uses seed 3 and ``queue`` seed 2; the others use seed 1. The sign-off command takes
+twelve runs at most, so the size enables' race runs inside ``sizes``. The twelve runs take 13.9 s
+in Verilator (``make bench`` at the release 1.3.2 RTL and testbench) after a build of about 5 minutes
+on a shared machine, most of it the design. The ``entries`` run takes 4.9 s of that (38,876 edges,
+under its watchdog of 80,000), ``sizes`` 1.9 s (18,104 edges, 46,000 allowed), ``fills`` 1.3 s
+(10,131 edges, of which the age ladder takes 524 fills, 40,000 allowed) and ``parity`` 2.3 s (16,291
+edges, 40,000 allowed); before the age ladder and the aimed parity cases these two took about 1,600
+and 3,700 edges. All twelve runs also pass in the four-state simulator (``make bench-sim``). The
+sign-off bench check runs the same twelve runs; its simulated time (``rtl_simulation_s``, 40 s
+allowed) is in each level's sign-off record.
 
 A separate four-state bench, ``tb/tlb_xcheck_tb.sv`` (``make xcheck``), leaves every data input
 unknown and drives only the valid, select and ready inputs for the 200 cycles after reset. It then
