@@ -381,8 +381,9 @@ the east strip.
 ``make check-spares`` judges each level's final DEF against the placed one: at least 1% of the
 standard cells are spares, every standard cell lies within 20 um of a complete group, and the groups
 are legally placed, tied and nothing else (the flops: unused as above), and unchanged since placement
-but for the flops' clock, scan and QN pins, which the tree and the chains connect later. The spares' area and
-leakage are in the integration notes.
+but for the flops' clock, scan and QN pins, which the tree and the chains connect later. A metal-only
+patch wires the spares that it names, and the check takes those as in use by it. The spares' area
+and leakage are in the integration notes.
 
 Floorplan
 ---------
