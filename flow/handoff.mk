@@ -116,7 +116,8 @@ $(HANDOFF)/$(1)/$(1)_pins.rpt: $(BUILD)/$(1)/6_final.odb flow/handoff.tcl | $(HA
 $(HANDOFF)/$(1)/$(1)_spares.csv: $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/3_place.def flow/check_spares.py \
 	| $(HANDOFF)/$(1)/sources.txt
 	@mkdir -p $(HANDOFF)/logs
-	$$(SPARES_CHECK) $$(foreach lef,$$($(1).EXTRA_LEFS),--lef $$(lef)) --list $$@ \
+	$$(SPARES_CHECK) $$(foreach lef,$$($(1).EXTRA_LEFS),--lef $$(lef)) \
+		$$(foreach patch,$$($(1).SPARE_PATCHES),--patch $(1)=$$(patch)) --list $$@ \
 		$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/3_place.def > $(HANDOFF)/logs/$(1)_spares.log 2>&1 \
 		|| { rm -f $$@; tail -20 $(HANDOFF)/logs/$(1)_spares.log; exit 1; }
 
