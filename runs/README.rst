@@ -787,6 +787,76 @@ the placed cell area without macros; utilization counts cells, taps and macros o
      - 32 gates from spares, 90 nets rerouted; SIGNOFF PASS 29, frozen 8 of 8
      - `rel131-release.rst`_
 
+   * - r14a
+     - 9b405df state, scratch builds
+     - tlb_resp, tlb_top
+     - new layouts with the fill path's copy of the size enables: flow as released, hold repairs off, delay cells free in the tree step's setup repair (every level, the response alone)
+     - +21.9 to +20.1 (flow); response sign-off +33.4
+     - 0
+     - response sign-off -3.3
+     - none
+     - n/a
+     - response 1,409 / 1,042 hold cells; top 3,245 / 3,917 / 2,708, top +7.1 ps in the flow with 2,708
+     - `r14-size-enables-and-flow-mode.rst`_
+   * - r14b
+     - aeab7be, scratch build
+     - tlb_resp
+     - eco/tlb_resp_size_en.patch on release 1.3.1's response, whole sign-off under a scratch name
+     - +24.1
+     - 0
+     - +1.7
+     - n/a
+     - 0
+     - 6 spares, 11 nets routed again on M2 to M6; every check passes but record
+     - `r14-size-enables-and-flow-mode.rst`_
+   * - r14c
+     - 90170bc layout
+     - every level
+     - make flow-mode on release 1.3.1's layout (flow's own mode, scan_en free, SS and FF)
+     - +20.1 / +21.7 / +44.1
+     - 0
+     - +2.1 / +1.6 / +1.6; from scan_en +6.3 at worst
+     - n/a
+     - n/a
+     - 6 of 6 sessions pass
+     - `r14-size-enables-and-flow-mode.rst`_
+
+   * - rel132
+     - b88b49f
+     - tlb_bank
+     - release 1.3.2: make signoff and --release PASS (28 and 29 checks); the project's own checks 27 of 27; release 1.3.1's layout
+     - +20.6
+     - 0
+     - +1.5
+     - none, no allowance (release 1.3.1's build)
+     - 0
+     - 14,105 routed, 2,136
+     - `rel132-release.rst`_
+   * - rel132
+     - b88b49f
+     - tlb_resp
+     - release 1.3.2: make signoff and --release PASS (28 and 29 checks, frozen against release 1.3.1's); eco/tlb_resp_size_en.patch
+     - +24.1
+     - 0
+     - +1.7
+     - none, no allowance (release 1.3.1's build)
+     - 0
+     - 24,697 routed, 3,430; 6 spares wired, 11 nets rerouted
+     - `rel132-release.rst`_
+   * - rel132
+     - b88b49f
+     - tlb_top
+     - release 1.3.2: make signoff and --release PASS (29 and 30 checks); release 1.3.1's layout, GDS merged with the patched response
+     - +51.5
+     - 0
+     - +3.3
+     - none, no allowance (release 1.3.1's build)
+     - 0
+     - 46,474 routed, 7,832
+     - `rel132-release.rst`_
+
+.. _rel132-release.rst: rel132-release.rst
+.. _r14-size-enables-and-flow-mode.rst: r14-size-enables-and-flow-mode.rst
 .. _rel131-release.rst: rel131-release.rst
 .. _r13-hold-recovery-and-front-end.rst: r13-hold-recovery-and-front-end.rst
 .. _r4-partitions-signoff.rst: r4-partitions-signoff.rst

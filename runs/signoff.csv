@@ -24,14 +24,14 @@ tlb_resp,core_area_um2,5589.45
 tlb_resp,die_area_um2,5589.45
 tlb_resp,excepted_endpoints,12
 tlb_resp,exceptions,4
-tlb_resp,hold_slack_ns,0.001624
+tlb_resp,hold_slack_ns,0.001674
 tlb_resp,max_delays_ns,0.889
 tlb_resp,period_ns,0.889
-tlb_resp,power_mw,11.4583
-tlb_resp,setup_slack_ns,0.024524
-tlb_resp,synth_cells,18530
-tlb_resp,timed_endpoints,18928
-tlb_resp,wire_length_um,192502
+tlb_resp,power_mw,11.4586
+tlb_resp,setup_slack_ns,0.024145
+tlb_resp,synth_cells,18588
+tlb_resp,timed_endpoints,18932
+tlb_resp,wire_length_um,192544
 tlb_resp_trial,bench_cycles,3870
 tlb_resp_trial,bench_latency_max,10
 tlb_resp_trial,bench_latency_min,10
