@@ -97,15 +97,17 @@ Runs on 4 threads of the shared build machine:
 =============================== ========== =========== ======== ===================================
 Model                           Rules      States      Time     Result
 =============================== ========== =========== ======== ===================================
-messages                        first      823         < 1 s    ownership fails, finding 1   
-messages                        spec       503,700     29 s     no error
-messages_noreset                spec       503,700     30 s     no error, liveness proved
-pipeline                        first      10,993      < 1 s    ownership fails, finding 1   
-pipeline                        spec       211,768     44 s     no error, liveness proved
+messages                        first      875         < 1 s    ownership fails, finding 1
+messages                        spec       503,700     21 s     no error
+messages_noreset                spec       503,700     20 s     no error, liveness proved
+pipeline                        first      12,017      < 1 s    ownership fails, finding 1
+pipeline                        spec       215,864     33 s     no error, liveness proved
 =============================== ========== =========== ======== ===================================
 
-The whole ``make model`` takes about 2 minutes. With one of the two changes only, both
-models find case 2 (4,552 states in the message model, 13,728 in the pipeline model).
+The whole ``make model`` takes about 2 minutes. A run that stops at an error explores a different
+number of states each time on several threads (the message model's first run stopped at 823 states
+in an earlier run). With one of the two changes only, both models find case 2 (4,552 states in the
+message model, 12,732 in the pipeline model).
 
 The cover points were reached in the passing runs: the old answer of a covered page dropped at a dead
 entry after a remap and invalidate (messages), a 2 MB answer installed as a 4 KB page next to the
@@ -121,7 +123,7 @@ Each check was seen to fail on a broken model:
 - removing the ownership invariant with the first covering rule gives a stale translation installed
   (case 2 run on to its end)
 - letting offers see the fill's installed size only from a+1 (``SIZE_FROM_A1`` in the pipeline model)
-  gives two valid copies of the 2 MB page after 14 s and 202,386 states
+  gives two valid copies of the 2 MB page after 7 s and 203,825 states
 
 Findings
 --------
@@ -246,8 +248,8 @@ What we decided where the specification is silent
 - The queue, the decision at a+1 and the offers all read the state before the edge. An entry freed
   at an edge is not reused at that edge, and an entry created at an edge is not seen by an invalidate
   or a decision at that edge.
-- An invalidate at the edge that takes a fill does not cancel it. The fill's entry is dead by then and
-  the fill is dropped at a+1.
+- An invalidate at the edge that takes a fill ends its time in flight for merging at that edge. The
+  fill's entry is dead by then, and the fill is dropped at a+1.
 - An invalidate between the write and the marker clears the line, and the fill no longer counts as
   in flight for merging.
 - Retiring entries are not changed by invalidates.

@@ -396,6 +396,7 @@ begin
 
     if fill.phase = TAKEN & old_fill.phase = IDLE & inv_hits(inv, fill.asid) then
       fill.stale := true;
+      fill.cancelled := true;
     end;
     if (old_fill.phase = TAKEN | old_fill.phase = DECIDED | old_fill.phase = BROADCAST
         | old_fill.phase = LOADED | old_fill.phase = SLOT)
