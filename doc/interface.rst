@@ -182,9 +182,10 @@ An APB access while the main domain is in reset
     domain when that domain enters reset completes the same way.
 
 A multi-hit
-    If several ways of one lookup hit, the lowest way wins. A page is held twice only after its lookup
-    missed on a parity error in another way and it was filled again; both copies are the L2 TLB's
-    answers for that page, and an invalidate clears both.
+    If several ways of one lookup hit, the lowest way wins. A page is held twice only when a fill at a
+    larger size covers it while it is resident at a smaller size (its mapping changed without an
+    invalidate), or when its lookup missed on a parity error in another way and it was filled again.
+    An invalidate of its ASID clears both copies.
 
 A miss with the queue full
     The lane reports a miss and the page is not queued.

@@ -114,16 +114,16 @@ differs between ways, pages that collide in one way are spread over different se
 Tag and data words. Each way has one tag SRAM and one data SRAM (``fakeram_32x46``, 32 words of 46
 bits). Unused bits are written 0.
 
-========= ======= ==============================================================================
+========= ======= =====================================================================================
 Word      Bits    Field
-========= ======= ==============================================================================
+========= ======= =====================================================================================
 tag       35:0    Page number at the installed size, as a 4 KB page number with the low bits 0
 tag       37:36   Installed size
-tag       38      Parity: XOR of bits 37:0, inverted once after an ERR_INJECT write
+tag       38      Parity: XOR of bits 37:0, inverted in the fill that takes an ERR_INJECT arm (Parity errors)
 data      27:0    Physical page number in 4 KB units, low bits below the installed size 0
 data      31:28   Permissions (read, write, execute, user)
 data      34:32   Attributes
-========= ======= ==============================================================================
+========= ======= =====================================================================================
 
 Valid bits and ASIDs are flops (256 of each per bank), so an invalidate clears every matching entry in
 one cycle.

@@ -282,7 +282,7 @@ first F1 edge from a+4 on that no return needs, writes its entry at that slot ed
 the path, with its retiring entries, at the slot edge plus 8, where R1 captures its marker (a+12 for a
 slot at a+4). A dropped fill frees the path at a+2. A parity clear is queued at the R2 edge of the lookup and takes the idle path at the next
 edge, then follows the same timing. The main reset is modelled through the four-flop synchronizer:
-the internal reset acts from the second edge after ``rst_n`` falls until the fourth edge after it
+the internal reset acts from the third edge after ``rst_n`` falls until the fourth edge after it
 rises, so ``req_ready`` first rises at the fifth.
 
 Several points of the timing are readings of the specification that other readings could meet as well:
