@@ -48,6 +48,16 @@ name = "fill_*"
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.480]
 
+# A second bench of the top: a main reset with a miss request held at the port, not taken, at three
+# points and reset widths (tb/tlb_reset_tb.sv). It runs beside the main bench in the bench, coverage
+# and mutant checks.
+[[extra_bench]]
+top = "tlb_reset_tb"
+files = ["rtl/tlb_sram.sv", "rtl/tlb_sync.sv", "rtl/tlb_reset_sync.sv", "rtl/tlb_bank.sv", "rtl/tlb_slot_stage.sv",
+         "rtl/tlb_frontend.sv", "rtl/tlb_config.sv", "rtl/tlb_station.sv", "rtl/tlb_top.sv", "tb/tlb_reset_tb.sv"]
+plusargs = ["+at=20 +hold=3", "+at=0 +hold=3", "+at=5 +hold=16"]
+timescale = "1ns/1ps"
+
 # Coverage exclusions, each with its reason
 [[coverage.exclude]]
 module = "tlb_pkg"

@@ -56,6 +56,15 @@ lef = "build/tlb_resp/tlb_resp.lef"
 gds = "build/tlb_resp/6_final.gds"
 lib = { slow = "build/tlb_resp/tlb_resp_SS.lib", typical = "build/tlb_resp/tlb_resp_TT.lib", fast = "build/tlb_resp/tlb_resp_FF.lib" }
 
+# A second bench of the top: a main reset with a miss request held at the port, not taken, at three
+# points and reset widths (tb/tlb_reset_tb.sv). It runs beside the main bench in the bench, coverage
+# and mutant checks.
+[[extra_bench]]
+top = "tlb_reset_tb"
+files = ["tb/tlb_reset_tb.sv"]
+plusargs = ["+at=20 +hold=3", "+at=0 +hold=3", "+at=5 +hold=16"]
+timescale = "1ns/1ps"
+
 # Coverage exclusions, each with its reason
 [[coverage.exclude]]
 module = "tlb_pkg"
