@@ -18,6 +18,13 @@ BENCH_RUNS = test=vectors test=workload test=passes test=reset_main test=reset_a
 
 BENCH_BIN = $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
+# The second bench of the top, a main reset with a miss request held at the port; its runs are those
+# of [[extra_bench]] in the sign-off configurations.
+RESET_TOP = tlb_reset_tb
+RESET_FILES = $(BENCH_MODELS) $(BENCH_RTL) tb/tlb_reset_tb.sv
+RESET_RUNS = at=20,hold=3 at=0,hold=3 at=5,hold=16
+RESET_BIN = $(BENCH_DIR)/reset_obj/V$(RESET_TOP)
+
 export TMPDIR ?= /tmp
 
 .PHONY: bench bench-build bench-sim vectors xcheck
@@ -30,18 +37,25 @@ $(BENCH_BIN): $(BENCH_FILES) $(BENCH_INCLUDES)
 	verilator --binary --timing -Wno-fatal -j 4 -Itb --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj \
 	  -o V$(BENCH_TOP) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; false)
 
-bench-build: $(BENCH_BIN)
+$(RESET_BIN): $(RESET_FILES)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -j 4 -Itb --top-module $(RESET_TOP) --Mdir $(BENCH_DIR)/reset_obj \
+	  -o V$(RESET_TOP) $(RESET_FILES) > $(BENCH_DIR)/reset_build.log 2>&1 || (tail -40 $(BENCH_DIR)/reset_build.log; false)
 
-bench: $(BENCH_BIN)
+bench-build: $(BENCH_BIN) $(RESET_BIN)
+
+bench: $(BENCH_BIN) $(RESET_BIN)
 	@failed=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(BENCH_RUNS) $(addprefix reset:,$(RESET_RUNS)); do \
+	  case $$run in reset:*) bin=$(RESET_BIN); run=$${run#reset:}; name=reset_$$run;; \
+	                *) bin=$(BENCH_BIN); name=$$run;; esac; \
 	  args="+$$(echo $$run | sed 's/,/ +/g') $(BENCH_PERIOD)"; \
-	  log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '-_').log; \
+	  log=$(BENCH_DIR)/$$(echo $$name | tr '=,' '-_').log; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BIN) $$args $(BENCH_QUIET) > $$log 2>&1; \
+	  $$bin $$args $(BENCH_QUIET) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then result=pass; else result=FAIL; failed=1; fi; \
-	  printf '%-22s %-5s %6.1f s\n' $$run $$result $$(awk "BEGIN { print $$end - $$start }"); \
+	  printf '%-22s %-5s %6.1f s\n' $$name $$result $$(awk "BEGIN { print $$end - $$start }"); \
 	done; \
 	exit $$failed
 
@@ -56,6 +70,14 @@ bench-sim:
 	  rc=$$?; \
 	  if [ $$rc = 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then result=pass; else result=FAIL; failed=1; fi; \
 	  printf '%-22s %s\n' $$run $$result; \
+	done; \
+	for run in $(RESET_RUNS); do \
+	  log=$(BENCH_DIR)/sim-reset_$$(echo $$run | tr '=,' '-_').log; \
+	  $(RTL_SIM) $(RESET_FILES) --top $(RESET_TOP) --seed 1 +$$(echo $$run | sed 's/,/ +/g') \
+	    $(BENCH_PERIOD) > $$log 2>&1; \
+	  rc=$$?; \
+	  if [ $$rc = 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then result=pass; else result=FAIL; failed=1; fi; \
+	  printf '%-22s %s\n' reset_$$run $$result; \
 	done; \
 	exit $$failed
 
