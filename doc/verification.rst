@@ -128,6 +128,41 @@ selftest ``make xcheck-selftest`` forces the reset of ``u_bank2`` unknown from t
 only if ``rsp_hit`` is then unknown; it fails on ``rsp_hit``, ``rsp_fault``, ``miss_valid`` and
 ``fill_ready``. The same bank reset forced in the previous bench, without the wave, passed.
 
+A second bench of the top, ``tlb_reset_tb`` (``tb/tlb_reset_tb.sv``), checks the miss port around a
+main reset that meets a request waiting at the port (the integration guide, Resets; the interface
+description, Miss requests and fills). A lookup of one page misses in the empty table while
+``miss_ready`` stays 0, so its request waits, not taken; ``rst_n`` falls ``+at`` cycles after the
+request appears, is held for ``+hold`` edges of ``clk`` and rises again. Checked 100 ps after every
+falling edge of ``clk``, the bench requires:
+
+- the waiting request unchanged, page and ASID, until the reset;
+- ``miss_valid`` 0 as ``rst_n`` falls, while it is low, and for 40 cycles after its release, through
+  the four edges of the internal reset, since no miss has been made since the reset;
+- the same lookup after the reset to miss again and request the page once; once that request is
+  taken and answered by a fill, a third lookup hits with the fill's address and attributes.
+
+Its runs are ``+at=20 +hold=3`` (the shortest reset that the interface description allows),
+``+at=0 +hold=3`` (the reset at the first falling edge that shows the request) and
+``+at=5 +hold=16``. The sign-off configurations of the top and the response name it as
+``[[extra_bench]]``: it runs in the coverage and mutant checks, in CI too, which require every run
+to pass on the RTL with no mutant on, but not in the sign-off bench check, and it does not count at
+a release. ``make bench`` and ``make bench-sim`` run it after the twelve runs of the main bench.
+
+Each kind of check in it was seen to fail on a bad RTL in a scratch copy of the RTL as at 118c7d2, in
+Verilator, in all three runs unless a run is named:
+
+- the synchronous reset of the miss queue's request valid flop left out: ``BENCH FAIL reset:
+  miss_valid 1 after a main reset, with no miss made since``;
+- ``miss_valid`` not gated by the raw reset: ``miss_valid not forced low as rst_n falls``;
+- a request counted as sent without ``miss_ready``: ``held request changed to 0 000000000/0 before it
+  was taken`` in the runs with ``+at=20`` and ``+at=5``; with ``+at=0`` the reset comes before the
+  check sees the request drop, and that run passes;
+- bit 0 of ``fill_attr`` inverted at the top: ``hit with address 0abcde15a4 and attributes 100,
+  expected 0abcde15a4 and 101``.
+
+The checks of ``miss_valid`` while ``rst_n`` is low (behind the one at its fall), of a second request
+and of the number of requests taken were not seen to fail.
+
 Scan enable protocol
 --------------------
 
@@ -376,3 +411,13 @@ line is the first failure in the mutant's run.
 
 While the tests were written, each of these mutants was also run in the four-state simulator on the
 mutated netlist that the r6 mutant check had written, with the same outcome.
+
+The synchronous reset of the miss queue's request valid flop, left out, is a fault outside the draw
+that the main bench does not find: a request that waits, not taken, when the internal reset begins
+stays in the flop, and ``miss_valid`` raises it again at the edges between the release of ``rst_n``
+and the end of the internal reset, with no miss made since. In a scratch copy of the project at
+118c7d2 with this fault and the second bench, ``signoff run signoff/tlb_resp.toml --only
+bench,coverage,mutants`` passed the bench check's twelve runs and failed the coverage and mutant
+checks on the second bench's run ``at=20,hold=3`` (``BENCH FAIL reset: miss_valid 1 after a main
+reset, with no miss made since``); ``make xcheck`` failed too, with ``miss_valid`` unknown in 5 of 261
+samples after reset, since the flop starts unknown and keeps that value through the reset.

@@ -43,7 +43,11 @@ gds-tlb_resp`) is not the release: run r14 built one, and it did not close.
   `scan_en` +6.3 ps at worst); the testbench's race of SIZE_EN writes against fills, which fails on
   release 1.3.1's fill path; the hold cells of every level; the spare targets, with the six spares
   that the patch wires; setup at SS of every level and flat, hold at FF; everything closed for
-  release 1.3.1 on the bank and the top, whose layouts are unchanged.
+  release 1.3.1 on the bank and the top, whose layouts are unchanged. Since the release, in CI: a
+  second bench of the top (`tb/tlb_reset_tb.sv`, in the coverage and mutant checks of the top and
+  the response) holds a miss request into a main reset and requires `miss_valid` 0 from the reset's
+  fall until a miss is made after it; it fails on the RTL with the miss queue's request valid flop
+  left without reset, which the main bench passes (see [doc/verification.rst](doc/verification.rst)).
 - Open: the whole design's register clock arrival spans 82.9 ps at SS against 35 (70.4 ps at FF
   against 25): one spare flop, `spare_g010_flop` in channel 4's south end, no ungated register
   within 10 um, kept as a sink of the tree builder, which fed it through a leaf of its own from the
