@@ -3,12 +3,11 @@
 // Miss requests and fills).
 //
 // A lookup of one page misses in the empty table, and the L2 TLB side holds miss_ready at 0, so the
-// request stays raised and untaken. rst_n then falls at one of the cycles given by +at, is held for
-// +hold edges of clk and rises again. Every output of the miss port is checked at every falling edge
-// of clk:
+// request stays raised and untaken. rst_n falls +at cycles after the request appears, is held for
+// +hold edges of clk and rises again. The miss port is checked 100 ps after every falling edge of clk:
 // - while the request waits, miss_valid stays 1 with the same page and ASID;
-// - from the fall of rst_n, through the internal reset after the release and for 40 cycles more,
-//   miss_valid is 0, since no miss has been made since the reset;
+// - from the fall of rst_n, while it is low and for 40 cycles after its release, which hold the four
+//   edges of the internal reset, miss_valid is 0, since no miss has been made since the reset;
 // - the same lookup after the reset misses again and makes one request for the page; the request is
 //   taken, answered by a fill, and a third lookup hits with the fill's address and attributes.
 module tlb_reset_tb;
